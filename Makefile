@@ -4,7 +4,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 CI_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/ci
 STAMPS = $(FLOW_BUILD)/stamps
-STAMP = flow/stamp.sh
+STAMP = STAMP_ROOT=$(FLOW_BUILD) flow/stamp.sh
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 # each stage reruns only when its own settings or the content of its inputs change

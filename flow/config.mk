@@ -40,9 +40,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 12500
 export SYNTH_MEMORY_MAX_BITS = 32768
 
 # floorplan
-# cell area of the synthesis in um2, taps and scan flops included, which sizes the core at 46%
+# cell area of the synthesis in um2, taps and scan flops included
 export CELL_AREA ?= 1190000
-export TARGET_UTILIZATION = 0.46
+# the core is sized from the wire demand, not the plan's 46 %, because at 46 % the global route needed
+# 92 % of the adjusted met1 to met4 capacity over the whole core and overflowed (runs grt-1 and grt-2)
+export TARGET_UTILIZATION ?= 0.28
 export TARGET_ASPECT = 2.0
 export EAST_COLUMN = 200
 export MACRO_HALO = 10
@@ -60,7 +62,8 @@ export PWR_NETS_VOLTAGES = vccd1 1.8
 export GND_NETS_VOLTAGES = vssd1 0.0
 
 # placement
-export PLACE_DENSITY = 0.55
+# a little above the utilization, so that the cells spread over the whole core and not only where they are pulled
+export PLACE_DENSITY ?= 0.38
 export GPL_TIMING_DRIVEN ?= 1
 # the routability pass saw half the tiles, those over the SRAMs, as overflowed and never converged
 export GPL_ROUTABILITY_DRIVEN ?= 0
@@ -92,3 +95,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
 # the stock antenna repair runs without a ratio margin, so the one in the hook replaces it
 export SKIP_ANTENNA_REPAIR = 1
+# bounds the router's time, and what is left after 30 iterations goes to the ECO stage
+export DETAILED_ROUTE_END_ITERATION = 30
+# each round of antenna repair reruns the router on the nets it touched
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -4,12 +4,13 @@ set block [ord::get_db_block]
 
 # the tree builder would give the SRAMs a macro tree of their own, clocked apart from the flops, so their
 # clock pins leave the clock net here and are hung on the register tree once it is built
+# port 1 of every macro is tied off, so only clk0 is on the clock
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![regexp {^clk[0-9]$} [[$iterm getMTerm] getName]]} continue
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ne "clk0"} continue
     lappend ::sram_clock_pins $iterm [$net getName]
     $iterm disconnect
   }

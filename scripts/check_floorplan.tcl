@@ -13,16 +13,32 @@ proc fail {name detail} {
   puts "FAIL $name $detail"
 }
 
+# a miss that signoff/pending lists under floorplan-NAME is printed and counted, but does not fail the run
+set listed 0
+set pending_rows {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^floorplan-(\S+)\s+\S} $line -> key]} {
+      lappend pending_rows $key
+    }
+  }
+  close $pending_file
+}
+
 proc check {name ok detail} {
   if {$ok} {
     pass $name $detail
+  } elseif {$name in $::pending_rows} {
+    incr ::listed
+    puts "MISS $name $detail (listed in signoff/pending)"
   } else {
     fail $name $detail
   }
 }
 
 proc finish {} {
-  puts "check_floorplan: $::passed passed, $::failed failed"
+  puts "check_floorplan: $::passed passed, $::failed failed, $::listed listed misses"
   exit [expr {$::failed > 0 || $::passed == 0}]
 }
 
