@@ -127,7 +127,7 @@ grt: $(RESULTS)/5_1_grt.odb
 	@grep -A9 "Final congestion report" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.log
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 
@@ -136,6 +136,30 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 final: $(RESULTS)/6_final.gds
+
+# hand-off views of the final database, with each corner in a session of its own
+VIEWS ?= $(FLOW_BUILD)/views
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_SDC ?= $(RESULTS)/6_final.sdc
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
+# placement estimates in place of extraction, only for trials on an unrouted database
+VIEWS_PARASITICS ?= rcx
+VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v $(DESIGN_NAME)_pg.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(DESIGN_NAME)_$(corner).lib $(DESIGN_NAME)_$(corner).spef) \
+  seatbf.sdc seatbf_shift.sdc seatbf_common.sdc
+VIEWS_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_SDC) VIEWS_DIR=$(VIEWS) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) $(OPENROAD) flow/views.tcl
+.PHONY: views
+views: $(VIEWS_GDS) $(ADDITIONAL_LIBS)
+	mkdir -p $(VIEWS)
+	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	$(VIEWS_RUN)
+	for corner in $(VIEWS_CORNERS); do VIEWS_CORNER=$$corner $(VIEWS_RUN) || exit 1; done
+	cp $(VIEWS_GDS) $(VIEWS)/$(DESIGN_NAME).gds
+	cp constraints/seatbf.sdc constraints/seatbf_shift.sdc constraints/seatbf_common.sdc $(VIEWS)/
+	@for view in $(VIEW_FILES); do test -s $(VIEWS)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; done
+	@echo "views: $(words $(VIEW_FILES)) views in $(VIEWS)"
 
 # the sign-off command with every check, then the project's own checks on the final database
 .PHONY: final signoff print-results

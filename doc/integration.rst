@@ -8,21 +8,59 @@ is in the interface manual, and the block's function in the specification.
 Views
 -----
 
-``make handoff`` writes the views of the routed block into ``build/handoff``:
+``make views`` writes the hand-off views of the final database into ``views`` under the
+flow's build folder (``build/flow/views`` unless ``VIEWS`` names another). The target fails
+if any of the files below is missing or empty. None of them is committed.
 
-============================ ===========================================================
-view                         use
-============================ ===========================================================
-``seatbf.gds``               layout, kit cells and SRAM macros included
-``seatbf.lef``               abstract with pins and obstructions on met1 to met5
-``seatbf_<corner>.lib``      timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
-                             each written in a session of its own
-``seatbf.v``                 final netlist, scan chains included
-``seatbf_<corner>.spef``     parasitics extracted from the final layout
-``seatbf.sdc``               functional constraints; ``seatbf_shift.sdc`` for shift
-============================ ===========================================================
+=============================== ========================================================== ===============
+file                            contents                                                   corner
+=============================== ========================================================== ===============
+``seatbf.gds``                  layout, with the kit cells and the SRAM macros             all
+``seatbf.lef``                  abstract, with the signal pins, the met5 supply pins and   all
+                                obstructions over the whole block on li1 to met4
+``seatbf.v``                    final netlist with scan chains, without taps, fill and     all
+                                decap cells
+``seatbf_pg.v``                 final netlist with every cell and its ``vccd1`` and        all
+                                ``vssd1`` connections, for LVS
+``seatbf_ss_100C_1v60.lib``     timing model                                               ss_100C_1v60
+``seatbf_tt_025C_1v80.lib``     timing model                                               tt_025C_1v80
+``seatbf_ff_n40C_1v95.lib``     timing model                                               ff_n40C_1v95
+``seatbf_ss_100C_1v60.spef``    parasitics, extracted with the maximum RC rules            ss_100C_1v60
+``seatbf_tt_025C_1v80.spef``    parasitics, extracted with the nominal RC rules            tt_025C_1v80
+``seatbf_ff_n40C_1v95.spef``    parasitics, extracted with the minimum RC rules            ff_n40C_1v95
+``seatbf.sdc``                  constraints in functional mode                             all
+``seatbf_shift.sdc``            constraints in shift mode                                  all
+``seatbf_common.sdc``           clocks, port budgets and exceptions of both modes          all
+=============================== ========================================================== ===============
 
-None of these is committed. They are rebuilt from the repository by the flow.
+Each timing model is written in an OpenROAD session of its own, in which only that
+corner's standard-cell Liberty is loaded, together with the SRAMs' typical view. A model
+written with several corners loaded would take the latest clock-to-output of all of
+them, and a hold check against the fast view would then pass where the block fails. The
+models are built from the extracted parasitics and the flow's constraints, which leave
+``test_mode`` and ``scan_en`` free, so the arcs of both modes are included. Each model
+contains the setup and hold arcs of the inputs, the clock-to-output arcs and the clock
+insertion delay. An arc holds the latest of the block's paths at its corner, so at the
+top a hold check on an output driven by paths of unequal length is optimistic.
+
+The models contain no derate. The block's own derates, including the wider one on the
+SRAMs, are left out when a model is written, so the SoC applies its own derate to the
+model arcs. No output port is reached from an SRAM, and the target fails if one is,
+because the SRAMs' derate would then be missing from the model.
+
+In the abstract, met1 to met4 are obstructed over the whole block because the block's
+own routing fills them, and the SoC routes no signal across the block. Met5 has no
+obstruction, because its only shapes are the supply straps, which are the pins. The SoC's
+met5 grid can therefore run over the block and overlap them.
+
+``seatbf.sdc`` and ``seatbf_shift.sdc`` set the clock periods and source
+``constraints/seatbf_common.sdc``, which in turn sources the sign-off procedures in
+``/opt/signoff/sdc.tcl``. They must be read from a folder that holds
+``constraints/seatbf_common.sdc``, with those procedures installed.
+
+For a trial on a placed database, ``VIEWS_ODB``, ``VIEWS_SDC`` and ``VIEWS_GDS`` name the
+inputs in place of the final ones, and ``VIEWS_PARASITICS=placement`` takes placement
+estimates in place of extraction, which finds no wires there and stops the target.
 
 Placement in the SoC
 --------------------
@@ -48,7 +86,7 @@ Power
 
 The block's grid has met1 rails, met4 vertical straps and met5 horizontal straps at
 the SoC grid's pitch. The met5 straps are the block's supply pins for ``vccd1`` and
-``vssd1``, and the SoC grid joins them from above. The SRAMs are joined to the met4
+``vssd1``, and the SoC grid joins them on met5, where its own straps continue them. The SRAMs are joined to the met4
 straps through their own met4 supply pins. Static IR drop is held within 3 % per rail
 inside the block, with each SRAM taken as 4 mW. The SoC's own drop above the met5
 pins adds to that figure, so the chip's budget must leave room for it.

@@ -95,6 +95,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
 # the stock antenna repair runs without a ratio margin, so the one in the hook replaces it
 export SKIP_ANTENNA_REPAIR = 1
+# detailed routing runs alone and takes most of the flow's time, so it gets every core but one
+export ROUTE_CORES = 14
 # bounds the router's time, and what is left after 30 iterations goes to the ECO stage
 export DETAILED_ROUTE_END_ITERATION = 30
 # each round of antenna repair reruns the router on the nets it touched
