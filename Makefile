@@ -116,7 +116,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(RESULTS)/4_cts.odb
 
 # global routing alone, then the full route
-GRT_SETTINGS = $(foreach v,MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR TNS_END_PERCENT,$(v)=$($(v)))
+GRT_SETTINGS = $(foreach v,MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR TNS_END_PERCENT,$(v)=$($(v)))
 $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
 	@$(STAMP) $@ '$(GRT_SETTINGS)' $(RESULTS)/4_cts.odb flow/grt.tcl flow/antenna.tcl flow/padding.tcl
 
@@ -126,8 +126,18 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 grt: $(RESULTS)/5_1_grt.odb
 	@grep -A9 "Final congestion report" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.log
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
+
+# timing repair on extracted parasitics, and the router again on what it changed
+$(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
+	@$(STAMP) $@ 'DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)' $(RESULTS)/5_3_fillcell.odb flow/extract.tcl flow/eco.tcl \
+	  flow/padding.tcl $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL) $(FLOW_SDC) constraints/seatbf_common.sdc
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco
+	$(ORFS) RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract EXTRACT_ODB=5_3_fillcell.odb EXTRACT_STEM=5_4_extract run
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
+	$(ORFS) do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 

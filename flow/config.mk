@@ -92,6 +92,8 @@ export HOLD_SLACK_MARGIN = 0.15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/grt.tcl
+# what overflow is left at the west mouth of the middle band goes to the detailed router, which has the real tracks
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
 # the stock antenna repair runs without a ratio margin, so the one in the hook replaces it
 export SKIP_ANTENNA_REPAIR = 1

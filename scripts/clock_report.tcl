@@ -113,11 +113,26 @@ proc arrival {pin edge} {
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
+# a clock pin held by a tie cell, such as an SRAM's unused port, is no sink
+proc tied_off {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match *__conb_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 foreach clock $clocks {
   set sinks($clock) {}
 }
 set unparsed {}
+set tied 0
 foreach pin [sta::all_registers -clock_pins] {
+  if {[tied_off $pin]} {
+    incr tied
+    continue
+  }
   set domains [lsort -unique [lmap found [get_property $pin clocks] {get_property $found name}]]
   if {[llength $domains] != 1 || [lindex $domains 0] ni $clocks} {
     lappend unparsed "[get_full_name $pin] ($domains)"
@@ -132,7 +147,7 @@ foreach pin [sta::all_registers -clock_pins] {
   lappend sinks([lindex $domains 0]) [list $time [get_full_name $pin]]
 }
 check "sinks $where" [expr {[llength $unparsed] == 0}] \
-  "[llength $unparsed] register clock pins without one clock or an arrival [lrange $unparsed 0 2]"
+  "[llength $unparsed] register clock pins without one clock or an arrival [lrange $unparsed 0 2], $tied tied off"
 
 foreach clock $clocks {
   set sorted [lsort -real -index 0 $sinks($clock)]
