@@ -463,12 +463,14 @@ macros. The plan's 46 % gave a core of 3267.8 x 1640.2 um, on which the global r
 of two netlists needed 92 to 96 % of the adjusted met1 to met4 capacity of the whole
 core and overflowed (runs ``grt-1`` and ``grt-2``). The solver's work-matrix read ports
 and the lanes' operand multiplexers carry more wire for each unit of cell area than the
-plan assumed, and the placed wire length grows more slowly than the core (7.06 m of
-half-perimeter wire at 46 %, 8.04 m at 28 %). The core is therefore sized at 28 %. The
-ten macros take 2.752 mm2 and the cells with scan flops and taps A = 1.19 mm2, so the
-core is 2.752 + A / 0.28 = 7.0 mm2, which the flow rounds to rows and sites as
-3742.1 x 1874.1 um, with the die 10 um larger on each side. Measured on the floorplan,
-utilization is 28.6 %, and the miss against the plan's 46 % is listed as open.
+plan assumed, while the placed wire length grows much more slowly than the core (7.06 m
+of half-perimeter wire at 46 %, 8.04 m at 28 % and 8.11 m at 25 %). At 28 % the global
+route still overflowed by about 10,000 tracks inside the solver (run ``grt-3``), and the
+core is therefore sized at 25 %. The ten macros take 2.752 mm2 and the cells with scan
+flops and taps A = 1.19 mm2, so the core is 2.752 + A / 0.25 = 7.5 mm2, which the flow
+rounds to rows and sites as 3876.4 x 1944.8 um, with the die 10 um larger on each side.
+Measured on the floorplan, utilization is 25.6 %, and the miss against the plan's 46 %
+is listed as open.
 
 ==================== =====================================================================
 region               contents
@@ -486,10 +488,10 @@ south window         APB interface and the clock root buffers
 
 Mirroring alternate row macros puts the port-0 control pins of two neighbours into one
 50 um slot, and the other slots are 30 um, so a row of four 683.1 um macros is
-2862.4 um long. The core is wider than a row by the 879.7 um west column, which holds
+2862.4 um long. The core is wider than a row by the 1014.0 um west column, which holds
 the logic that the plan's smaller cell area would have put in the middle band. The
-middle band is 1874.1 - 2 x 416.5 = 1041 um high, and the weight pair leaves channels of
-315 and 308 um above and below it, against the 100 um needed to pass and register the
+middle band is 1944.8 - 2 x 416.5 = 1112 um high, and the weight pair leaves channels of
+349 and 343 um above and below it, against the 100 um needed to pass and register the
 buses at each mouth. Macro top edges lie 0.8 um above a multiple of 6.9 um. Each macro
 has a 10 um halo, and soft blockages fill the slots.
 

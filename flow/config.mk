@@ -1,7 +1,8 @@
 export DESIGN_NAME = seatbf
 export DESIGN_NICKNAME = seatbf
 export PLATFORM = sky130hd
-export NUM_CORES ?= 8
+# results repeat exactly only at one thread count
+export NUM_CORES ?= 6
 
 FLOW_BUILD ?= build/flow
 MACRO_VIEWS = $(FLOW_BUILD)/macros
@@ -43,8 +44,9 @@ export SYNTH_MEMORY_MAX_BITS = 32768
 # cell area of the synthesis in um2, taps and scan flops included
 export CELL_AREA ?= 1190000
 # the core is sized from the wire demand, not the plan's 46 %, because at 46 % the global route needed
-# 92 % of the adjusted met1 to met4 capacity over the whole core and overflowed (runs grt-1 and grt-2)
-export TARGET_UTILIZATION ?= 0.28
+# 92 % of the adjusted met1 to met4 capacity over the whole core and overflowed (runs grt-1 and grt-2),
+# and at 28 % the solver's own nets still overflowed by 10,000 (run grt-3)
+export TARGET_UTILIZATION ?= 0.25
 export TARGET_ASPECT = 2.0
 export EAST_COLUMN = 200
 export MACRO_HALO = 10
@@ -63,7 +65,7 @@ export GND_NETS_VOLTAGES = vssd1 0.0
 
 # placement
 # a little above the utilization, so that the cells spread over the whole core and not only where they are pulled
-export PLACE_DENSITY ?= 0.38
+export PLACE_DENSITY ?= 0.35
 export GPL_TIMING_DRIVEN ?= 1
 # the routability pass saw half the tiles, those over the SRAMs, as overflowed and never converged
 export GPL_ROUTABILITY_DRIVEN ?= 0
