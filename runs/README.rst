@@ -19,6 +19,8 @@ place-3      64b9ea4  detail place -0.058     n/a          n/a        0.10     n
 place-4      14b9cba  detail place -0.084     -0.631       0.107      0.10     n/a      1.28
 grt-2        14b9cba  global route n/a        n/a          0.150 (ff) 146016   n/a      1.33
 cts-2        4f753eb  clock tree   -0.016     -0.016       0.124 (ff) n/a      n/a      1.34
+grt-3        2a05108  global route -0.168     -2.1         0.150 (ff) stopped  n/a      1.37
+grt-4        8e156d2  global route -0.340     -7.0         0.150 (ff) 1419     n/a      1.38
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -42,3 +44,7 @@ margin that the tree's repair met, and the route failed with the overflow given
 ``cts-2`` rebuilds the tree of ``place-4`` with gates cloned and placed by location,
 taps for the ungated registers and no latency balancing (``cts-2.rst``). Its slack
 figures come from timing the final database at one corner per session.
+``grt-3`` and ``grt-4`` place, build the tree and route globally on cores sized at 28 and
+25 % utilization (``grt-4.rst``). Their slack and hold figures are those of the tree's
+repair. ``grt-3`` was stopped in its twentieth iteration (10,430 at the fifteenth), and
+``grt-4`` ended with 1,419, all in the solver.
