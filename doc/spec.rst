@@ -517,3 +517,14 @@ register and 6.25 ns for a beam or map output from its last one, both before
 uncertainty, and the west-edge and east-column registers keep those paths short.
 Between ``clk`` and ``pclk`` every path is bounded at one core period by a maximum delay
 without clock latency, and has no hold check.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 40cb12f, and ``rtl/`` has not changed since. The port traces
+in ``tests/traces`` were recorded from it, at commit 1439da8, whose ``rtl/`` is the same,
+over every run of the testbench. A later RTL or netlist is compared with them port by
+port and cycle by cycle (``scripts/port_trace compare``), and ``make signoff`` runs that
+comparison on the final netlist. After the freeze an RTL change needs a reason from a
+report, a review or a failing test. The outline of 3876.4 x 1944.8 um is fixed with the
+freeze.

@@ -99,8 +99,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
 # the stock antenna repair runs without a ratio margin, so the one in the hook replaces it
 export SKIP_ANTENNA_REPAIR = 1
-# detailed routing runs alone and takes most of the flow's time, so it gets every core but one
-export ROUTE_CORES = 14
+# detailed routing takes most of the flow's time and runs with little beside it
+export ROUTE_CORES = 12
 # bounds the router's time, and what is left after 30 iterations goes to the ECO stage
 export DETAILED_ROUTE_END_ITERATION = 30
 # each round of antenna repair reruns the router on the nets it touched

@@ -48,3 +48,5 @@ figures come from timing the final database at one corner per session.
 25 % utilization (``grt-4.rst``). Their slack and hold figures are those of the tree's
 repair. ``grt-3`` was stopped in its twentieth iteration (10,430 at the fifteenth), and
 ``grt-4`` ended with 1,419, all in the solver.
+``synth-netlist.rst`` records the gate simulation and the port-trace comparison of the
+synthesized netlist, which are not layout runs and have no row.

@@ -9,51 +9,49 @@ block in sky130hd at 80 MHz with ten SRAM macros.
 
 ![placed layout](runs/place_layout.png)
 
-The picture is the timing-driven placement of run `place-4` (macros grey, standard
-cells blue, soft blockages hatched, pins red).
+The picture is the timing-driven placement of run `place-4` on the earlier 46 % core
+(macros grey, standard cells blue, soft blockages hatched, pins red).
 
 ## Status
 
-Bench and mutant figures are from commit `04ceca0`. Placement figures are from run
-`place-4` on commit `14b9cba` (RTL of `a4002ee`), and clock and route figures from the
-clock tree and global route built on it (runs `cts-2` and `grt-2`, the route on the
-earlier tree of the same placement). The block is placed but not
-routed, and it is **not signed off**.
+RTL freeze is declared at commit `40cb12f` (specification, RTL freeze). Bench and mutant
+figures are from commit `04ceca0`, whose RTL behaves the same on every port. Placement,
+clock and global-route figures are from run `grt-4` (commit `8e156d2`), on a core sized at
+25 % utilization from the wire demand. The block is globally routed but not yet routed in
+detail, and it is **not signed off**.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | WNS -0.084 ns placed (21 endpoints), -0.016 ns after the tree (1 endpoint) | `place-4`, `cts-2` |
-| APB clock, 0.6 ns | 20 ns, setup met | met placed | `place-4` |
-| hold, 50 ps | met | 0.124 ns at ff after the tree's repair, on placement parasitics | `cts-2` |
-| clock skew, `clk` | 250 ps | 1313 ps at ss, 527 ps at ff | `cts-2` |
-| clock insertion, `clk` | 2.5 ns | 5.14 ns at ss, 2.03 ns at ff | `cts-2` |
+| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | WNS -0.028 ns placed (1 endpoint), -0.340 ns after the tree (73 endpoints) | `grt-4` |
+| APB clock, 0.6 ns | 20 ns, setup met | met placed | `grt-4` |
+| hold, 50 ps | met | met with the 0.15 ns margin after the tree's repair, on placement parasitics | `grt-4` |
+| clock skew, `clk` | 250 ps | 1642 ps at ss, 627 ps at ff (28 % core) | `grt-3` |
+| clock insertion, `clk` | 2.5 ns | 5.69 ns at ss, 2.27 ns at ff (28 % core) | `grt-3` |
 | snapshot spacing | 18 cycles | 18 | bench `workload` |
 | gap solve time | 720 cycles or less | 713 | bench `workload` |
 | beam latency | exactly 22 cycles | 22 on every sample | bench `workload` |
-| utilization at the floorplan | 46 % | 45.6 % | `place-4` |
-| outline | about 2:1 | core 3267.8 x 1640.2 um | `place-4` |
-| pin edges | west, east, south | 194 W, 53 E, 103 S | `place-4` check |
-| scan chains | 7 on `clk` within 10 %, 1 on `pclk` | 7 x 1791, 1 x 86 | `place-4` check |
-| signal layers | met1 to met4 | global route overflows (146,016 at 92 % usage) | `grt-2` |
+| utilization at the floorplan | 46 % | 25.6 %, because 45.6 % overflowed global route twice | `grt-4` |
+| outline | about 2:1 | core 3876.4 x 1944.8 um | `grt-4` |
+| pin edges | west, east, south | 194 W, 53 E, 103 S | `grt-4` check |
+| scan chains | 7 on `clk` within 10 %, 1 on `pclk` | 7 x 1791, 1 x 86 | `grt-4` check |
+| signal layers | met1 to met4 | global route 53 % used, 1,419 tracks of overflow left to detailed routing | `grt-4` |
 | static IR drop | 3 % per rail | not yet run | |
-| cells | about 38,000 planned, 114,000 allowed | 172,376 (163,600 without buffers and ties) | `place-4` synthesis |
+| cells | about 38,000 planned, 114,000 allowed | 172,376 (163,600 without buffers and ties) | `grt-4` synthesis |
 
 Closed: the function against the reference model on every bench run, line and branch
 coverage, mutants (27 of 30 over all modules and 19 of 20 in control logic caught, the
-rest argued equivalent in `doc/verification.rst`), the four-state run after reset, the
-scan shift through every chain, the floorplan and scan targets, placed setup within
-0.1 ns of the period with scan, gates, OCV and uncertainty in, and the constraints'
-early check on the CI placement.
+rest argued equivalent in `doc/verification.rst`), gate simulation of the synthesized
+netlist from three random starts and all ones on every run, the port traces of the
+synthesized netlist against the frozen RTL on every run, the four-state run after reset,
+the scan shift through every chain, the floorplan and scan targets other than
+utilization, and the constraints' early check on the CI placement.
 
-Open: the clock tree misses its skew target at every corner and its insertion target
-at ss and tt, which the south-window root bounds at about 3.0 ns, and global routing
-overflows, mostly in the western third where the solver and lanes sit and over the SRAMs
-(`runs/grt-2.rst`), so nothing after placement has completed (routing, GDS, IR drop,
-sign-off). `make final` and `make signoff` are written but have not run end to end. The
-cell count is 4.5 times the plan and above the locked size, and the plan's 46 % starting
-utilization leaves too little track for this netlist's wire. Each open item is listed in
-`signoff/pending`. Known weaknesses of the verification are listed in
-`doc/verification.rst`.
+Open: the plan's 46 % starting utilization, which left too little track for this
+netlist's wire (`runs/grt-4.rst`); the clock tree, which misses its skew target at every
+corner and its insertion target at ss and tt; setup after the tree; and everything after
+global route (detailed routing, GDS, IR drop, sign-off). The cell count is 4.5 times the
+plan and above the locked size. Each open item is listed in `signoff/pending`. Known
+weaknesses of the verification are listed in `doc/verification.rst`.
 
 ## Use
 
@@ -65,11 +63,14 @@ It runs the model's tests, `signoff run signoff/seatbf.toml --only
 lock,design,bench,mutants,coverage`, the four-state check (`make xprop`), synthesis
 and the fast global placement (`make ci-place`) with the floorplan and scan check on
 it, `signoff run --early` on the placed database, and the check's fault target
-(`make check-floorplan-fault`). It took 1127 s on 8 threads from an empty build folder
-(commit `1439da8`). `make place` runs the full timing-driven placement with its setup
+(`make check-floorplan-fault`). It took 1060 s on 6 threads from an empty build folder
+(commit `8e156d2`). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew and insertion by corner
-and mode, and `make grt` the global route. `make scan-shift` and `make port-trace-compare`
-run the project's other own checks.
+and mode, `make grt` the global route, `make route` the detailed route with the timing
+ECO on extracted parasitics, `make final` the fill and the GDS, `make views` the
+hand-off views, and `make signoff` all of it followed by the `signoff` command and the
+project's own checks. `make scan-shift` and `make port-trace-compare` run the project's
+other own checks.
 
 Tools that the project needs: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus
