@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 given only the statement of work and the plan. Each finding below was shown with a
 failing case. The plan and the specification carry every fix, and each finding is
 covered by the named test or run. Findings R1 to R13 come from the first review, S1 to
-S3 from a second one.
+S3 from a second one, and T1 to T5 from a review of the floorplan sized at 25 %.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +133,45 @@ S3 from a second one.
        which shortens the chain to five cycles. The model schedules the factorization
        by operand dependency.
      - ``model/schedule.py``; stage timing at placement
+   * - T1
+     - The starting utilization is 25.6 % against the 46 % target, and the outline of
+       the specification differs from the one that the first routes used.
+     - high
+     - None for the target, which stays at 46 % and is listed as missed with its
+       figure, because two netlists overflowed global route at 46 %. RTL freeze is
+       declared after the outline change, on the RTL of commit 40cb12f, and fixes the
+       25 % outline.
+     - floorplan check (utilization, listed as a miss); runs ``grt-2``, ``grt-4``
+   * - T2
+     - At 25 % the global route still ends with 1,419 tracks of overflow, 97 % of it on
+       solver nets in a 400 x 600 um area, and reaches detailed routing only because the
+       overflow is passed on.
+     - medium
+     - The route is judged by the detailed router's violations and the ``routing``
+       check, not by the global route. Fewer read-port wires in the solver, or a
+       density limit over its centre, is the fix at the cause and was not made.
+     - detailed route of ``grt-4``; ``routing`` check
+   * - T3
+     - From a root in the south window the farthest register lies 4.6 mm away, which
+       bounds the insertion at ss near 3.2 ns, above the 2.5 ns target, and the stage
+       budget's OCV and skew figures assume 2.5 ns.
+     - medium
+     - None for the target, which is listed as missed. The slack checks use the built
+       tree, so the budget's figures for the tree are estimates.
+     - clock report; ``slack`` check
+   * - T4
+     - An output budget counted from the clock port would leave the east registers,
+       clocked at about 5.1 ns, with no time for their path to the pin.
+     - high
+     - No change: the port budgets count from the mean clock arrival at the
+       registers, so the insertion is not taken from the output's time. What remains
+       is the spread of the port registers around that mean.
+     - ``clocks`` check (port registers near the mean arrival); ``slack`` check
+   * - T5
+     - Setup after the tree's repair is -0.168 ns at 28 % and -0.340 ns at 25 %, so the
+       larger core costs slack.
+     - medium
+     - The post-route timing ECO repairs on extracted parasitics. 28 % was not
+       routable.
+     - ``slack`` check; the ECO stage's report
+

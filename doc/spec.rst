@@ -521,7 +521,8 @@ without clock latency, and has no hold check.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 40cb12f, and ``rtl/`` has not changed since. The port traces
+RTL freeze is declared on the RTL of commit 40cb12f, after the outline was sized at 25 %,
+and ``rtl/`` has not changed since that commit. The port traces
 in ``tests/traces`` were recorded from it, at commit 1439da8, whose ``rtl/`` is the same,
 over every run of the testbench. A later RTL or netlist is compared with them port by
 port and cycle by cycle (``scripts/port_trace compare``), and ``make signoff`` runs that
