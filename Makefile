@@ -131,13 +131,17 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 
 # timing repair on extracted parasitics, and the router again on what it changed
 $(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
-	@$(STAMP) $@ 'DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)' $(RESULTS)/5_3_fillcell.odb flow/extract.tcl flow/eco.tcl \
+	@$(STAMP) $@ 'SKIP_ECO=$(SKIP_ECO) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)' $(RESULTS)/5_3_fillcell.odb flow/extract.tcl flow/eco.tcl \
 	  flow/padding.tcl $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL) $(FLOW_SDC) constraints/seatbf_common.sdc
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco
+ifeq ($(SKIP_ECO),1)
+	$(ORFS) do-5_route do-5_route.sdc
+else
 	$(ORFS) RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract EXTRACT_ODB=5_3_fillcell.odb EXTRACT_STEM=5_4_extract run
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
 	$(ORFS) do-5_route.sdc
+endif
 
 route: $(RESULTS)/5_route.odb
 

@@ -96,6 +96,9 @@ export HOLD_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = flow/grt.tcl
 # what overflow is left at the west mouth of the middle band goes to the detailed router, which has the real tracks
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# the stage's own repair put long-wire buffers where detailed placement could not legalize them (DPL-0036,
+# run grt-4), so setup and hold are repaired after the tree and again on the routed database
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
 # the stock antenna repair runs without a ratio margin, so the one in the hook replaces it
 export SKIP_ANTENNA_REPAIR = 1
@@ -103,5 +106,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export ROUTE_CORES = 12
 # bounds the router's time, and what is left after 30 iterations goes to the ECO stage
 export DETAILED_ROUTE_END_ITERATION = 30
+# 1 takes the detailed route as it is, without the timing ECO on extracted parasitics
+export SKIP_ECO ?= 0
 # each round of antenna repair reruns the router on the nets it touched
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
