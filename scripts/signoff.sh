@@ -12,12 +12,24 @@ sign_off() {
   grep -Eq '^SIGNOFF (PASS|OPEN)' "$log_dir/signoff.out"
 }
 
-step signoff sign_off
-step check-floorplan make check-floorplan CHECK_ODB="$results/6_final.odb"
-step clock-report make clock-report CLOCK_ODB="$results/6_final.odb"
+# the sign-off command takes longest, so the project's own checks run beside it on two threads
+step signoff sign_off > "$log_dir/signoff.step" 2>&1 &
+command_pid=$!
+
+step check-floorplan make check-floorplan CHECK_ODB="$results/6_final.odb" NUM_CORES=1
+step clock-report make clock-report CLOCK_ODB="$results/6_final.odb" NUM_CORES=1
 step scan-shift make scan-shift SCAN_ODB="$results/6_final.odb" VERIF=build/verif_final
 step xprop make xprop
 step port-trace-compare make port-trace-compare TRACE_NETLIST="$results/6_final.v"
+
+wait $command_pid
+command_status=$?
+cat "$log_dir/signoff.step"
+if [ "$command_status" -eq 0 ] && grep -q "^signoff: signoff passed" "$log_dir/signoff.step"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
 
 echo "signoff: $SECONDS s in all"
 echo "signoff: $passed passed, $failed failed"
