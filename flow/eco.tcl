@@ -19,6 +19,7 @@ proc report_corners {label} {
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   }
+  utl::info FLW 953 "$label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
 report_corners "routed"
@@ -43,6 +44,14 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# repair_design estimates the nets it changes from placement, because from the stored guides it stops with
+# RSZ-0074 at once. The capacitance margin covers routed wire that the estimate misses. No slew margin is
+# given, because with one repair_design looped for minutes at tight slew limits.
+est::set_parasitics_src placement
+repair_design -cap_margin 20
+
 # setup repair only resizes and swaps pins, because on a routed database the resizer takes its net trees from
 # the stored guides, which go stale once a buffer is added or removed, and repair_timing then stops with RSZ-0074
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence "sizeup,swap"
