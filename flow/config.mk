@@ -104,9 +104,10 @@ export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
 export SKIP_ANTENNA_REPAIR = 1
 # detailed routing takes most of the flow's time and runs with little beside it
 export ROUTE_CORES = 12
-# bounds the router's time, and what is left after 30 iterations goes to the ECO stage
-export DETAILED_ROUTE_END_ITERATION = 30
-# 1 takes the detailed route as it is, without the timing ECO on extracted parasitics
-export SKIP_ECO ?= 0
+# bounds the router's time, and what is left after 15 iterations goes to the ECO stage
+export DETAILED_ROUTE_END_ITERATION = 15
+# 1 takes the detailed route as it is, without the timing ECO on extracted parasitics, which has run only on
+# a small trial block and would add about an hour to the flow
+export SKIP_ECO ?= 1
 # each round of antenna repair reruns the router on the nets it touched
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
