@@ -60,8 +60,11 @@ export FASTROUTE_TCL = flow/fastroute.tcl
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
-export PWR_NETS_VOLTAGES = vccd1 1.8
-export GND_NETS_VOLTAGES = vssd1 0.0
+# the final report leaves IR drop to sign-off, which feeds the grid at its met5 pins
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+# the stock metrics reports take minutes a stage at this size and are not read
+export SKIP_REPORT_METRICS = 1
 
 # placement
 # a little above the utilization, so that the cells spread over the whole core and not only where they are pulled
