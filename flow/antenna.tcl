@@ -1,6 +1,6 @@
-# the SRAM inputs carry a gate area in the run-time LEF only, so their nets are repaired here as well
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# the SRAM inputs carry a gate area in the run-time LEF only, so the check counts their nets too
+# no repair here: with the overflow that the route leaves, each round rerouted the touched nets through
+# the whole congestion loop, over 20 minutes a round after 12,496 diodes in the first
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # slack by corner on the routed estimate

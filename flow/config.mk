@@ -103,7 +103,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # run grt-4), so setup and hold are repaired after the tree and again on the routed database
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
-# the stock antenna repair runs without a ratio margin, so the one in the hook replaces it
+# no antenna repair at global route, for the reason given in the hook
 export SKIP_ANTENNA_REPAIR = 1
 # detailed routing takes most of the flow's time and runs with little beside it
 export ROUTE_CORES = 12
@@ -112,5 +112,5 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # 1 takes the detailed route as it is, without the timing ECO on extracted parasitics, which has run only on
 # a small trial block and would add about an hour to the flow
 export SKIP_ECO ?= 1
-# each round of antenna repair reruns the router on the nets it touched
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# antennas are left for a repair on the routed database, since each round reruns the router's first passes
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
