@@ -9,6 +9,12 @@ global route. The first attempt of each stopped in the tree step, where the SRAM
 pins, tied low since commit 40cb12f, were taken for clock sinks. The step now takes only
 ``clk0``.
 
+.. image:: place_layout.png
+   :width: 100%
+
+The placement of ``grt-4``: macros grey, standard cells blue, soft blockages over the
+slots hatched, and the signal pins red.
+
 Results
 -------
 

@@ -7,7 +7,7 @@ repeats ``place-3`` with its settings committed: the core sized from ``CELL_AREA
 repair on placement parasitics after detailed placement (``flow/place_repair.tcl``). The
 RTL is that of commit a4002ee, whose solver is logically the same as ``place-3``'s.
 
-.. image:: place_layout.png
+.. image:: place-4.png
    :width: 100%
 
 Macros are grey, standard cells blue, soft blockages over the slots hatched, and the

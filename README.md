@@ -9,12 +9,12 @@ block in sky130hd at 80 MHz with ten SRAM macros.
 
 ![placed layout](runs/place_layout.png)
 
-The picture is the timing-driven placement of run `place-4` on the earlier 46 % core
-(macros grey, standard cells blue, soft blockages hatched, pins red).
+The picture is the timing-driven placement of run `grt-4` on the 25 % core (macros
+grey, standard cells blue, soft blockages hatched, pins red).
 
 ## Status
 
-RTL freeze is declared at commit `40cb12f` (specification, RTL freeze). Bench and mutant
+RTL freeze is declared on the RTL of commit `40cb12f` (specification, RTL freeze). Bench and mutant
 figures are from commit `04ceca0`, whose RTL behaves the same on every port. Placement,
 clock and global-route figures are from run `grt-4` (commit `8e156d2`), on a core sized at
 25 % utilization from the wire demand. The block is globally routed but not yet routed in
