@@ -14,17 +14,18 @@ grey, standard cells blue, soft blockages hatched, pins red).
 
 ## Status
 
-RTL freeze is declared on the RTL of commit `40cb12f` (specification, RTL freeze). Bench and mutant
-figures are from commit `04ceca0`, whose RTL behaves the same on every port. Placement,
-clock and global-route figures are from run `grt-4` (commit `8e156d2`), on a core sized at
-25 % utilization from the wire demand. The block is globally routed but not yet routed in
-detail, and it is **not signed off**.
+RTL freeze is declared on the RTL of commit `40cb12f` (specification, RTL freeze). Bench and
+mutant figures are from commit `04ceca0`, whose RTL behaves the same on every port.
+Placement and clock figures are from run `grt-4` (commit `8e156d2`), on a core sized at
+25 % utilization from the wire demand, and global-route figures from run `grt-5` (commit
+`95807ce`). The block is globally routed, with its overflow and detours, but not yet
+routed in detail, and it is **not signed off**.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | WNS -0.028 ns placed (1 endpoint), -0.340 ns after the tree (73 endpoints) | `grt-4` |
+| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | WNS -0.028 ns placed (1 endpoint), -0.340 ns after the tree (73 endpoints), -9.114 ns on global-route parasitics | `grt-4`, `grt-5` |
 | APB clock, 0.6 ns | 20 ns, setup met | met placed | `grt-4` |
-| hold, 50 ps | met | met with the 0.15 ns margin after the tree's repair, on placement parasitics | `grt-4` |
+| hold, 50 ps | met | met with the 0.15 ns margin after the tree's repair on placement parasitics, -0.519 ns at ff on global-route parasitics | `grt-4`, `grt-5` |
 | clock skew, `clk` | 250 ps | 1642 ps at ss, 627 ps at ff (28 % core) | `grt-3` |
 | clock insertion, `clk` | 2.5 ns | 5.69 ns at ss, 2.27 ns at ff (28 % core) | `grt-3` |
 | snapshot spacing | 18 cycles | 18 | bench `workload` |
@@ -34,7 +35,7 @@ detail, and it is **not signed off**.
 | outline | about 2:1 | core 3876.4 x 1944.8 um | `grt-4` |
 | pin edges | west, east, south | 194 W, 53 E, 103 S | `grt-4` check |
 | scan chains | 7 on `clk` within 10 %, 1 on `pclk` | 7 x 1791, 1 x 86 | `grt-4` check |
-| signal layers | met1 to met4 | global route 53 % used, 1,419 tracks of overflow left to detailed routing | `grt-4` |
+| signal layers | met1 to met4 | global route 53 % used, 1,419 tracks of overflow left to detailed routing, with long detours | `grt-5` |
 | static IR drop | 3 % per rail | not yet run | |
 | cells | about 38,000 planned, 114,000 allowed | 172,376 (163,600 without buffers and ties) | `grt-4` synthesis |
 
@@ -47,11 +48,13 @@ the scan shift through every chain, the floorplan and scan targets other than
 utilization, and the constraints' early check on the CI placement.
 
 Open: the plan's 46 % starting utilization, which left too little track for this
-netlist's wire (`runs/grt-4.rst`); the clock tree, which misses its skew target at every
-corner and its insertion target at ss and tt; setup after the tree; and everything after
-global route (detailed routing, GDS, IR drop, sign-off). The cell count is 4.5 times the
-plan and above the locked size. Each open item is listed in `signoff/pending`. Known
-weaknesses of the verification are listed in `doc/verification.rst`.
+netlist's wire (`runs/grt-4.rst`); the overflow that is still left at 25 % inside the
+solver, whose detours break setup, hold and slew on global-route parasitics
+(`runs/grt-5.rst`); antenna repair; the clock tree, which misses its skew target at every
+corner and its insertion target at ss and tt; and everything after global route
+(detailed routing, GDS, IR drop, sign-off). The cell count is 4.5 times the plan and
+above the locked size. Each open item is listed in `signoff/pending`. Known weaknesses of
+the verification are listed in `doc/verification.rst`.
 
 ## Use
 
