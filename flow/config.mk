@@ -114,3 +114,6 @@ export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ECO ?= 1
 # antennas are left for a repair on the routed database, since each round reruns the router's first passes
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# final
+export PRE_FINAL_REPORT_TCL = flow/final.tcl
