@@ -409,6 +409,8 @@ foreach {name region} $regions {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  # fill and decap cells of a routed database take the room that the logic leaves
+  if {[$master getType] eq "CORE_SPACER" || [regexp {__(fill|decap)_} [$master getName]]} continue
   lassign [box [$inst getBBox]] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
@@ -484,7 +486,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend found $inst
-      } elseif {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
