@@ -16,18 +16,19 @@ grey, standard cells blue, soft blockages hatched, pins red).
 
 RTL freeze is declared on the RTL of commit `40cb12f` (specification, RTL freeze). Bench and
 mutant figures are from commit `04ceca0`, whose RTL behaves the same on every port.
-Placement and clock figures are from run `grt-4` (commit `8e156d2`), on a core sized at
-25 % utilization from the wire demand, and global-route figures from run `grt-5` (commit
-`95807ce`). The block is globally routed, with its overflow and detours, but not yet
-routed in detail, and it is **not signed off**.
+Placement and clock-tree figures are from run `grt-4` (commit `8e156d2`), on a core sized at
+25 % utilization from the wire demand, global-route figures from run `grt-5` (commit
+`95807ce`), and routed figures from run `route-1`, the same build and commit. The block is routed, with 74 router violations left, streamed to GDS and
+checked in parts by the sign-off command. It is **not signed off**: setup and hold fail,
+on nets that the global route sent around its overflow.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | WNS -0.028 ns placed (1 endpoint), -0.340 ns after the tree (73 endpoints), -9.114 ns on global-route parasitics | `grt-4`, `grt-5` |
+| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | -0.340 ns after the tree on placement parasitics, -9.114 ns on global-route parasitics; -5.395 ns at tt on the routed database (ss not finished) | `grt-4`, `grt-5`, `route-1` |
 | APB clock, 0.6 ns | 20 ns, setup met | met placed | `grt-4` |
-| hold, 50 ps | met | met with the 0.15 ns margin after the tree's repair on placement parasitics, -0.519 ns at ff on global-route parasitics | `grt-4`, `grt-5` |
-| clock skew, `clk` | 250 ps | 1642 ps at ss, 627 ps at ff (28 % core) | `grt-3` |
-| clock insertion, `clk` | 2.5 ns | 5.69 ns at ss, 2.27 ns at ff (28 % core) | `grt-3` |
+| hold, 50 ps | met | -0.872 ns at tt on the routed database (ff not finished) | `route-1` |
+| clock skew, `clk` | 250 ps | 1635 ps at ss, 615 ps at ff | `route-1` |
+| clock insertion, `clk` | 2.5 ns | 6.00 ns at ss, 2.40 ns at ff | `route-1` |
 | snapshot spacing | 18 cycles | 18 | bench `workload` |
 | gap solve time | 720 cycles or less | 713 | bench `workload` |
 | beam latency | exactly 22 cycles | 22 on every sample | bench `workload` |
@@ -35,26 +36,30 @@ routed in detail, and it is **not signed off**.
 | outline | about 2:1 | core 3876.4 x 1944.8 um | `grt-4` |
 | pin edges | west, east, south | 194 W, 53 E, 103 S | `grt-4` check |
 | scan chains | 7 on `clk` within 10 %, 1 on `pclk` | 7 x 1791, 1 x 86 | `grt-4` check |
-| signal layers | met1 to met4 | global route 53 % used, 1,419 tracks of overflow left to detailed routing, with long detours | `grt-5` |
-| static IR drop | 3 % per rail | not yet run | |
+| signal layers | met1 to met4 | routed on met1 to met4, 74 router violations left (68 shorts), 2,070 antenna nets | `route-1` |
+| static IR drop | 3 % per rail | not finished | `route-1` |
 | cells | about 38,000 planned, 114,000 allowed | 172,376 (163,600 without buffers and ties) | `grt-4` synthesis |
 
 Closed: the function against the reference model on every bench run, line and branch
 coverage, mutants (27 of 30 over all modules and 19 of 20 in control logic caught, the
 rest argued equivalent in `doc/verification.rst`), gate simulation of the synthesized
-netlist from three random starts and all ones on every run, the port traces of the
-synthesized netlist against the frozen RTL on every run, the four-state run after reset,
-the scan shift through every chain, the floorplan and scan targets other than
-utilization, and the constraints' early check on the CI placement.
+and the final netlist from three random starts and all ones on every run, equivalence of
+the final netlist with the synthesized one, the clock-domain crossings, the netlist
+structure, placement, macros and the power grid on the final database, the four-state
+run after reset, the scan shift through every chain of the final netlist, the port
+traces of the synthesized netlist against the frozen RTL on every run, the floorplan and
+scan targets other than utilization, and the constraints' early check on the CI
+placement.
 
 Open: the plan's 46 % starting utilization, which left too little track for this
 netlist's wire (`runs/grt-4.rst`); the overflow that is still left at 25 % inside the
-solver, whose detours break setup, hold and slew on global-route parasitics
-(`runs/grt-5.rst`); antenna repair; the clock tree, which misses its skew target at every
-corner and its insertion target at ss and tt; and everything after global route
-(detailed routing, GDS, IR drop, sign-off). The cell count is 4.5 times the plan and
-above the locked size. Each open item is listed in `signoff/pending`. Known weaknesses of
-the verification are listed in `doc/verification.rst`.
+solver, whose detours break setup, hold and slew (`runs/grt-5.rst`); antenna repair; the
+router's last 74 violations; the clock tree, which misses its skew target at every
+corner and its insertion target at ss and tt; and the sign-off checks that did not finish
+in the session (timing at ss and ff, power, IR drop, DRC, LVS, the RTL match), for which
+no whole `make signoff` run exists yet (`runs/route-1.rst`). The cell count is 4.5 times
+the plan and above the locked size. Each open item is listed in `signoff/pending`. Known
+weaknesses of the verification are listed in `doc/verification.rst`.
 
 ## Use
 
