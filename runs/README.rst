@@ -22,7 +22,7 @@ cts-2        4f753eb  clock tree   -0.016     -0.016       0.124 (ff) n/a      n
 grt-3        2a05108  global route -0.168     -2.1         0.150 (ff) stopped  n/a      1.37
 grt-4        8e156d2  global route -0.340     -7.0         0.150 (ff) 1419     n/a      1.38
 grt-5        95807ce  global route -9.114     -10397.6     -0.759     1419     n/a      1.38
-route-1      95807ce  detail route -5.395     n/a          -0.872     1419     74       1.38
+route-1      95807ce  detail route -15.163    n/a          -1.348     1419     74       1.38
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -57,5 +57,5 @@ timed on global-route parasitics, where detours around the congested areas break
 hold and slew (``grt-5.rst``).
 ``route-1`` is the detailed route of ``grt-5`` and its final database, checked in parts by
 the sign-off command (``route-1.rst``). Its slack and hold are from the sign-off timing at
-tt, the only corner that finished, and its DRC figure is the router's violations left.
+ss in func, and its DRC figure is the router's violations left.
 The hold figure of ``grt-5`` is at ss, on global-route parasitics.

@@ -50,10 +50,20 @@ gatesim             pass: every run on the synthesized and the final netlist, fr
 equiv               pass
 crossings           pass
 structure           pass once the three unread APB inputs were listed with a reason
-slack               at tt, setup -5.395 ns and hold -0.872 ns in func
+rtl                 491 of 11,441 registers' next states differ from the RTL in the check's
+                    comparison, not investigated
+power               pass: 174.7 mW on the workload run at tt
+ir                  pass: 0.060 % on vccd1 and 0.047 % on vssd1, fed at the met5 pins
+slack               setup -15.163 ns and hold -1.348 ns at ss, setup -5.395 ns and hold
+                    -0.872 ns at tt, in func
 =================== ======================================================================
 
-The project's own checks on the final database: the floorplan check passed 122 items
+The ``rtl`` result stands against three others on the same netlist: it equals the
+synthesized netlist (``equiv``), passes gate simulation on every run, and gives the
+frozen RTL's port traces on every port and cycle of all twelve runs.
+
+The project's own checks on the final database: the port-trace comparison of the final
+netlist passed all twelve runs, and the floorplan check passed 122 items
 with the utilization miss listed, once it left fill cells out of the region density
 and traced chains through the hold buffers. The scan shift passed through every chain.
 The clock report, on placement parasitics of the routed database, gives for ``clk``:
@@ -84,8 +94,7 @@ settles how the timing-driven placement would fare with that mode.
 Not checked
 -----------
 
-The sign-off timing checks at ss and ff, power, IR drop, DRC, LVS and the RTL match had
-not finished when the session ended, and no figure from them is given. The port-trace
-comparison of the final netlist had not finished either. The clock report used placement
+The sign-off timing at ff and in shift mode, the slew, load and clock checks, DRC and LVS
+had not finished when the session ended, and no figure from them is given. The clock report used placement
 parasitics, because only one extraction corner was written. The hand-off views were not
 built.

@@ -24,9 +24,9 @@ on nets that the global route sent around its overflow.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | -0.340 ns after the tree on placement parasitics, -9.114 ns on global-route parasitics; -5.395 ns at tt on the routed database (ss not finished) | `grt-4`, `grt-5`, `route-1` |
+| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | -15.163 ns on the routed database (-0.340 ns after the tree on placement parasitics) | `route-1`, `grt-4` |
 | APB clock, 0.6 ns | 20 ns, setup met | met placed | `grt-4` |
-| hold, 50 ps | met | -0.872 ns at tt on the routed database (ff not finished) | `route-1` |
+| hold, 50 ps | met | -1.348 ns at ss and -0.872 ns at tt on the routed database (ff not finished) | `route-1` |
 | clock skew, `clk` | 250 ps | 1635 ps at ss, 615 ps at ff | `route-1` |
 | clock insertion, `clk` | 2.5 ns | 6.00 ns at ss, 2.40 ns at ff | `route-1` |
 | snapshot spacing | 18 cycles | 18 | bench `workload` |
@@ -37,7 +37,7 @@ on nets that the global route sent around its overflow.
 | pin edges | west, east, south | 194 W, 53 E, 103 S | `grt-4` check |
 | scan chains | 7 on `clk` within 10 %, 1 on `pclk` | 7 x 1791, 1 x 86 | `grt-4` check |
 | signal layers | met1 to met4 | routed on met1 to met4, 74 router violations left (68 shorts), 2,070 antenna nets | `route-1` |
-| static IR drop | 3 % per rail | not finished | `route-1` |
+| static IR drop | 3 % per rail | 0.060 % on vccd1, 0.047 % on vssd1, at 174.7 mW | `route-1` |
 | cells | about 38,000 planned, 114,000 allowed | 172,376 (163,600 without buffers and ties) | `grt-4` synthesis |
 
 Closed: the function against the reference model on every bench run, line and branch
@@ -45,9 +45,10 @@ coverage, mutants (27 of 30 over all modules and 19 of 20 in control logic caugh
 rest argued equivalent in `doc/verification.rst`), gate simulation of the synthesized
 and the final netlist from three random starts and all ones on every run, equivalence of
 the final netlist with the synthesized one, the clock-domain crossings, the netlist
-structure, placement, macros and the power grid on the final database, the four-state
+structure, placement, macros, the power grid, power and static IR drop on the final
+database, the four-state
 run after reset, the scan shift through every chain of the final netlist, the port
-traces of the synthesized netlist against the frozen RTL on every run, the floorplan and
+traces of the synthesized and the final netlist against the frozen RTL on every run, the floorplan and
 scan targets other than utilization, and the constraints' early check on the CI
 placement.
 
@@ -55,9 +56,10 @@ Open: the plan's 46 % starting utilization, which left too little track for this
 netlist's wire (`runs/grt-4.rst`); the overflow that is still left at 25 % inside the
 solver, whose detours break setup, hold and slew (`runs/grt-5.rst`); antenna repair; the
 router's last 74 violations; the clock tree, which misses its skew target at every
-corner and its insertion target at ss and tt; and the sign-off checks that did not finish
-in the session (timing at ss and ff, power, IR drop, DRC, LVS, the RTL match), for which
-no whole `make signoff` run exists yet (`runs/route-1.rst`). The cell count is 4.5 times
+corner and its insertion target at ss and tt; the sign-off RTL match, which finds 491
+registers that differ although every other check of the final netlist passes; and the
+sign-off checks that did not finish in the session (timing at ff and in shift mode, DRC,
+LVS). No whole `make signoff` run exists yet (`runs/route-1.rst`). The cell count is 4.5 times
 the plan and above the locked size. Each open item is listed in `signoff/pending`. Known
 weaknesses of the verification are listed in `doc/verification.rst`.
 
