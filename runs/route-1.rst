@@ -60,7 +60,11 @@ slack               setup -15.163 ns and hold -1.348 ns at ss, setup -5.395 ns a
 
 The ``rtl`` result stands against three others on the same netlist: it equals the
 synthesized netlist (``equiv``), passes gate simulation on every run, and gives the
-frozen RTL's port traces on every port and cycle of all twelve runs.
+frozen RTL's port traces on every port and cycle of all twelve runs. The check itself
+proves all 87 outputs equal to the RTL, and notes that 1,229 RTL and 1,310 netlist
+registers found no partner by name, all in multi-dimensional arrays such as
+``ready_zone``, ``diag`` and ``pair_zone``, which suggests that the pairing of those
+arrays' bits, not the logic, differs. This was not resolved.
 
 The project's own checks on the final database: the port-trace comparison of the final
 netlist passed all twelve runs, and the floorplan check passed 122 items
