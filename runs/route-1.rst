@@ -54,9 +54,22 @@ rtl                 491 of 11,441 registers' next states differ from the RTL in 
                     comparison, not investigated
 power               pass: 174.7 mW on the workload run at tt
 ir                  pass: 0.060 % on vccd1 and 0.047 % on vssd1, fed at the met5 pins
-slack               setup -15.163 ns and hold -1.348 ns at ss, setup -5.395 ns and hold
-                    -0.872 ns at tt, in func
+slack               setup -15.163 ns at ss on 5,692 of 32,661 endpoints, -5.395 ns at tt;
+                    hold -1.348 ns at ss, -0.872 ns at tt, -0.484 ns at ff; recovery
+                    -0.511 ns and output hold -0.102 ns at ss, all in func
+electrical          4,747 pins over the slew limit and 1,033 over the load limit at ss
+parasitics          18 clock nets without full parasitics, those whose buffers carry their
+                    names
+corners             pass
 =================== ======================================================================
+
+The worst setup path starts at ``u_chol_solve/zone_best[0]`` and ends at
+``u_chol_solve/acc_first_im[1][3]``, and the worst slews (19.7 ns at ss) are on solver
+pins, where the global route's detours lie::
+
+    fail setup/func/ss_100C_1v60: -15.163 ns (at least 0), u_chol_solve/zone_best[0]$_DFFE_PP_/Q
+      to u_chol_solve/acc_first_im[1][3]$_DFF_P_/D; 5692 of 32661 endpoints miss
+    fail slew/func/ss_100C_1v60: 4747 pins over; worst u_chol_solve/_53159_/A 19.73 ns (at most 1.5)
 
 The ``rtl`` result stands against three others on the same netlist: it equals the
 synthesized netlist (``equiv``), passes gate simulation on every run, and gives the
@@ -98,7 +111,7 @@ settles how the timing-driven placement would fare with that mode.
 Not checked
 -----------
 
-The sign-off timing at ff and in shift mode, the slew, load and clock checks, DRC and LVS
-had not finished when the session ended, and no figure from them is given. The clock report used placement
+The sign-off clock, constraint and exception checks, DRC and LVS had not finished when the
+session ended, and no figure from them is given. The clock report used placement
 parasitics, because only one extraction corner was written. The hand-off views were not
 built.

@@ -26,7 +26,7 @@ on nets that the global route sent around its overflow.
 |---|---|---|---|
 | core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | -15.163 ns on the routed database (-0.340 ns after the tree on placement parasitics) | `route-1`, `grt-4` |
 | APB clock, 0.6 ns | 20 ns, setup met | met placed | `grt-4` |
-| hold, 50 ps | met | -1.348 ns at ss and -0.872 ns at tt on the routed database (ff not finished) | `route-1` |
+| hold, 50 ps | met | -1.348 ns at ss, -0.484 ns at ff on the routed database | `route-1` |
 | clock skew, `clk` | 250 ps | 1635 ps at ss, 615 ps at ff | `route-1` |
 | clock insertion, `clk` | 2.5 ns | 6.00 ns at ss, 2.40 ns at ff | `route-1` |
 | snapshot spacing | 18 cycles | 18 | bench `workload` |
@@ -58,8 +58,7 @@ solver, whose detours break setup, hold and slew (`runs/grt-5.rst`); antenna rep
 router's last 74 violations; the clock tree, which misses its skew target at every
 corner and its insertion target at ss and tt; the sign-off RTL match, which finds 491
 registers that differ although every other check of the final netlist passes; and the
-sign-off checks that did not finish in the session (timing at ff and in shift mode, DRC,
-LVS). No whole `make signoff` run exists yet (`runs/route-1.rst`). The cell count is 4.5 times
+sign-off checks that did not finish in the session (clocks, constraints, DRC, LVS). No whole `make signoff` run exists yet (`runs/route-1.rst`). The cell count is 4.5 times
 the plan and above the locked size. Each open item is listed in `signoff/pending`. Known
 weaknesses of the verification are listed in `doc/verification.rst`.
 
