@@ -72,8 +72,8 @@ It runs the model's tests, `signoff run signoff/seatbf.toml --only
 lock,design,bench,mutants,coverage`, the four-state check (`make xprop`), synthesis
 and the fast global placement (`make ci-place`) with the floorplan and scan check on
 it, `signoff run --early` on the placed database, and the check's fault target
-(`make check-floorplan-fault`). It took 1060 s on 6 threads from an empty build folder
-(commit `8e156d2`). `make place` runs the full timing-driven placement with its setup
+(`make check-floorplan-fault`). It took 1352 s on 6 threads from an empty build folder
+(commit `1baf831`, beside other runs). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew and insertion by corner
 and mode, `make grt` the global route, `make route` the detailed route with the timing
 ECO on extracted parasitics, `make final` the fill and the GDS, `make views` the
