@@ -61,6 +61,13 @@ electrical          4,747 pins over the slew limit and 1,033 over the load limit
 parasitics          18 clock nets without full parasitics, those whose buffers carry their
                     names
 corners             pass
+clocks              port registers up to 1.726 ns from the mean arrival at ss (limit
+                    0.5 ns), clock-pin slew up to 1479 ps at tt on 78 pins (limit 150 ps)
+sdc                 pass
+constrained         pass
+exceptions          pass
+lvs                 638 wires touch the inner met1 of the 2 kbyte SRAMs at their edges,
+                    and one short joins vccd1, vssd1 and net25101
 =================== ======================================================================
 
 The worst setup path starts at ``u_chol_solve/zone_best[0]`` and ends at
@@ -111,7 +118,7 @@ settles how the timing-driven placement would fare with that mode.
 Not checked
 -----------
 
-The sign-off clock, constraint and exception checks, DRC and LVS had not finished when the
-session ended, and no figure from them is given. The clock report used placement
+The sign-off DRC had not finished when the session ended, and no figure from it is
+given. The clock report used placement
 parasitics, because only one extraction corner was written. The hand-off views were not
 built.

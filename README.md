@@ -45,8 +45,8 @@ coverage, mutants (27 of 30 over all modules and 19 of 20 in control logic caugh
 rest argued equivalent in `doc/verification.rst`), gate simulation of the synthesized
 and the final netlist from three random starts and all ones on every run, equivalence of
 the final netlist with the synthesized one, the clock-domain crossings, the netlist
-structure, placement, macros, the power grid, power and static IR drop on the final
-database, the four-state
+structure, placement, macros, the power grid, power, static IR drop and the constraint
+checks on the final database, the four-state
 run after reset, the scan shift through every chain of the final netlist, the port
 traces of the synthesized and the final netlist against the frozen RTL on every run, the floorplan and
 scan targets other than utilization, and the constraints' early check on the CI
@@ -57,8 +57,9 @@ netlist's wire (`runs/grt-4.rst`); the overflow that is still left at 25 % insid
 solver, whose detours break setup, hold and slew (`runs/grt-5.rst`); antenna repair; the
 router's last 74 violations; the clock tree, which misses its skew target at every
 corner and its insertion target at ss and tt; the sign-off RTL match, which finds 491
-registers that differ although every other check of the final netlist passes; and the
-sign-off checks that did not finish in the session (clocks, constraints, DRC, LVS). No whole `make signoff` run exists yet (`runs/route-1.rst`). The cell count is 4.5 times
+registers that differ although every other check of the final netlist passes; the LVS
+faults at the edges of the 2 kbyte SRAMs and one supply short; and the sign-off DRC,
+which did not finish in the session. No whole `make signoff` run exists yet (`runs/route-1.rst`). The cell count is 4.5 times
 the plan and above the locked size. Each open item is listed in `signoff/pending`. Known
 weaknesses of the verification are listed in `doc/verification.rst`.
 
