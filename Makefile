@@ -146,7 +146,10 @@ endif
 route: $(RESULTS)/5_route.odb
 
 # fill, final report and the merged GDS
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ '' $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(PRE_FINAL_REPORT_TCL)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(ORFS) do-finish do-gds
 
 final: $(RESULTS)/6_final.gds

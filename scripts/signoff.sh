@@ -8,7 +8,7 @@ results=$(make -s print-results)
 
 # every check of the sign-off command, then the project's own
 sign_off() {
-  signoff run signoff/seatbf.toml | tee "$log_dir/signoff.out"
+  signoff run signoff/seatbf.toml -j "${SIGNOFF_CORES:-8}" --record | tee "$log_dir/signoff.out"
   grep -Eq '^SIGNOFF (PASS|OPEN)' "$log_dir/signoff.out"
 }
 
