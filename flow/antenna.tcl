@@ -1,6 +1,8 @@
-# the SRAM inputs carry a gate area in the run-time LEF only, so the check counts their nets too
-# no repair here: with the overflow that the route leaves, each round rerouted the touched nets through
-# the whole congestion loop, over 20 minutes a round after 12,496 diodes in the first
+# the SRAM inputs carry a gate area in the run-time LEF only, so their nets are repaired here as well
+# one round only, because each round reroutes the touched nets through the congestion loop (over 20 minutes
+# after 12,496 diodes at a margin of 30 in run grt-4)
+repair_antennas -iterations 1 -ratio_margin 20
+check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # slack by corner on the routed estimate

@@ -99,16 +99,16 @@ export HOLD_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = flow/grt.tcl
 # what overflow is left at the west mouth of the middle band goes to the detailed router, which has the real tracks
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# the stage's own repair put long-wire buffers where detailed placement could not legalize them (DPL-0036,
-# run grt-4), so setup and hold are repaired after the tree and again on the routed database
-export SKIP_INCREMENTAL_REPAIR = 1
+# the stage's own repair fixes the slew and setup that the routed estimate shows; its legalization gets a
+# second, wider try in the hook, since long-wire buffers stopped it once (DPL-0036, run grt-4)
+export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = flow/antenna.tcl
-# no antenna repair at global route, for the reason given in the hook
+# the stock repair is skipped, and the hook repairs with a margin
 export SKIP_ANTENNA_REPAIR = 1
 # detailed routing takes most of the flow's time and runs with little beside it
 export ROUTE_CORES = 12
-# bounds the router's time, and what is left after 15 iterations goes to the ECO stage
-export DETAILED_ROUTE_END_ITERATION = 15
+# bounds the router's time, and what is left after 25 iterations goes to the ECO stage
+export DETAILED_ROUTE_END_ITERATION = 25
 # 1 takes the detailed route as it is, without the timing ECO on extracted parasitics, which has run only on
 # a small trial block and would add about an hour to the flow
 export SKIP_ECO ?= 1

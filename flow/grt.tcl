@@ -1,11 +1,13 @@
 source flow/padding.tcl
 
-# lighter adjustment than the stock 0.2 on the upper layers, set here and not in FASTROUTE_TCL because the
-# placer reads the floorplan's values and inflates the cells by them
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# light adjustments, set here and not in FASTROUTE_TCL because the placer reads the floorplan's values and
+# inflates the cells by them. With 0.45, 0.35, 0.1 and 0.1 the solver's centre kept up to 6 tracks of overflow
+# a gcell and the route detoured around it (runs grt-4 and grt-5), while the detailed router, on the real
+# tracks, cleared its own first pass.
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 
 # the stage's incremental routes after the main one would stop on the overflow that the main route
 # leaves to the detailed router, so they are run with the same allowance
@@ -16,5 +18,20 @@ if {[info commands stock_global_route] eq ""} {
       lappend args -allow_congestion
     }
     stock_global_route {*}$args
+  }
+}
+
+# the repair's long-wire buffers can land deep inside a macro's halo, past the legalizer's default reach
+# (DPL-0036 in run grt-4), so a failed legalization is tried once more with a reach of 1500 x 300 um
+if {[info commands stock_detailed_placement] eq ""} {
+  rename detailed_placement stock_detailed_placement
+  proc detailed_placement {args} {
+    if {[llength $args]} {
+      return [stock_detailed_placement {*}$args]
+    }
+    if {[catch {stock_detailed_placement} message]} {
+      utl::warn FLW 941 "legalization failed at the default reach ($message), trying again with 1500 x 300 um"
+      stock_detailed_placement -max_displacement {1500 300}
+    }
   }
 }
