@@ -39,6 +39,8 @@ export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 # the pivot table (256 x 72) is a constant ROM and the solver's work matrix is flop-held, both mapped to cells
 export SYNTH_MEMORY_MAX_BITS = 32768
+# register arrays become flops before the memory pass, which would widen their words and rename the flops
+export SYNTH_CANONICALIZE_TCL = flow/synth_memory.tcl
 
 # floorplan
 # cell area of the synthesis in um2, taps and scan flops included
