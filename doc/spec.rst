@@ -406,6 +406,13 @@ Synthesis maps for delay, as the slow corner needs at 80 MHz. An area mapping of
 netlist was not tried. Scan replacement and taps add about 9 % of area at the
 floorplan.
 
+Register arrays of up to 32,768 bits are mapped to flops before the synthesis's memory
+pass, one flop for each bit of each element. The memory pass would otherwise merge an
+array's constant-index ports into wide ones and widen its words, so that a flop named
+``u_chol_solve.diag[1][0]`` held element 4 (``flow/synth_memory.tcl``). With the RTL's
+names kept, the sign-off RTL match pairs every array bit with its own flop. The change
+adds 0.28 % of cells and removes the 80 flops that padded ``power`` to eight words.
+
 Clocks, resets and modes
 ------------------------
 

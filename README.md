@@ -76,8 +76,8 @@ it, `signoff run --early` on the placed database, and the check's fault target
 (`make check-floorplan-fault`). It took 1352 s on 6 threads from an empty build folder
 (commit `1baf831`, beside other runs). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew and insertion by corner
-and mode, `make grt` the global route, `make route` the detailed route with the timing
-ECO on extracted parasitics, `make final` the fill and the GDS, `make views` the
+and mode, `make grt` the global route with its repair, `make route` the detailed route (and, with
+`SKIP_ECO=0`, the timing ECO on extracted parasitics), `make final` the fill and the GDS, `make views` the
 hand-off views, and `make signoff` all of it followed by the `signoff` command and the
 project's own checks. `make scan-shift` and `make port-trace-compare` run the project's
 other own checks.
