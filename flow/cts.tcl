@@ -122,7 +122,7 @@ utl::info FLW 939 "$dummies dummy loads removed"
 # tree nets split for slew
 # a net whose worst load pin is over the limit is cut by location into as many parts as the excess asks
 # for, and each new part gets a copy of the driving buffer on the same input net, so that the depth of
-# the tree stays the same; a leaf with a single register gets its buffer moved next to it instead
+# the tree stays the same. A leaf with a single register gets its buffer moved next to it instead.
 set leaf_slew 0.100
 set trunk_slew 0.350
 set copies 0
