@@ -18,9 +18,11 @@ RTL freeze is declared on the RTL of commit `40cb12f` (specification, RTL freeze
 mutant figures are from commit `04ceca0`, whose RTL behaves the same on every port.
 Placement and clock-tree figures are from run `grt-4` (commit `8e156d2`), on a core sized at
 25 % utilization from the wire demand, global-route figures from run `grt-5` (commit
-`95807ce`), and routed figures from run `route-1`, the same build and commit. The block is routed, with 74 router violations left, streamed to GDS and
-checked in parts by the sign-off command. It is **not signed off**: setup and hold fail,
-on nets that the global route sent around its overflow.
+`95807ce`), and routed figures from run `route-1`, the same build and commit. The block is routed, with 74 router violations left, and streamed to GDS.
+`make signoff` ran whole on it for the first time (run `signoff-1`, commit `27ed244`,
+`runs/signoff-1.rst`), with a report for every check and every miss in
+`signoff/pending`. It is **not signed off**: setup and hold fail, on nets that the global
+route sent around its overflow.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,9 +59,10 @@ netlist's wire (`runs/grt-4.rst`); the overflow that is still left at 25 % insid
 solver, whose detours break setup, hold and slew (`runs/grt-5.rst`); antenna repair; the
 router's last 74 violations; the clock tree, which misses its skew target at every
 corner and its insertion target at ss and tt; the sign-off RTL match, which finds 491
-registers that differ although every other check of the final netlist passes; the LVS
-faults at the edges of the 2 kbyte SRAMs and one supply short; and the sign-off DRC,
-which did not finish in the session. No whole `make signoff` run exists yet (`runs/route-1.rst`). The cell count is 4.5 times
+registers that differ because the synthesis renamed the flops of register arrays (fixed
+in synthesis, not yet laid out); the LVS
+faults, DRC markers and router shorts where two unfinished lane nets cross the 2 kbyte
+SRAMs, and one supply short (`runs/signoff-1.rst`). The cell count is 4.5 times
 the plan and above the locked size. Each open item is listed in `signoff/pending`. Known
 weaknesses of the verification are listed in `doc/verification.rst`.
 
