@@ -15,8 +15,8 @@ Verdict
 The command ended with ``SIGNOFF FAIL``: every failing check was on the pending list,
 except that two pending rows had nothing left to cover. The parasitics check now passes,
 since the renamed buffers no longer hide their nets, and this whole run is the record
-that the ``record`` row had waited for. Both rows are removed, so the same results read
-``SIGNOFF OPEN``. The figures went to ``runs/signoff.csv``.
+that the ``record`` row had waited for. Both rows are removed, and every other failing
+check is covered by its row. The figures went to ``runs/signoff.csv``.
 
 =================== ======== ==============================================================
 check               result   figure
