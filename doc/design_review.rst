@@ -147,10 +147,12 @@ S3 from a second one, and T1 to T5 from a review of the floorplan sized at 25 %.
        solver nets in a 400 x 600 um area, and reaches detailed routing only because the
        overflow is passed on.
      - medium
-     - The route is judged by the detailed router's violations and the ``routing``
-       check, not by the global route. Fewer read-port wires in the solver, or a
-       density limit over its centre, is the fix at the cause and was not made.
-     - detailed route of ``grt-4``; ``routing`` check
+     - The global route reserves fewer tracks for the detailed router (25, 20, 5 and
+       5 % on met1 to met4), which removes the overflow and the detours on the same
+       placement. The detailed router then meets its densest work in the solver's
+       centre. Fewer read-port wires in the solver, or a density limit over its
+       centre, remains the fix at the cause and was not made.
+     - runs ``grt-4`` and ``route-2``; ``routing`` check
    * - T3
      - From a root in the south window the farthest register lies 4.6 mm away, which
        bounds the insertion at ss near 3.2 ns, above the 2.5 ns target, and the stage

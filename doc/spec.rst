@@ -502,7 +502,12 @@ middle band is 1944.8 - 2 x 416.5 = 1112 um high, and the weight pair leaves cha
 buses at each mouth. Macro top edges lie 0.8 um above a multiple of 6.9 um. Each macro
 has a 10 um halo, and soft blockages fill the slots.
 
-Signals use met1 to met4. The grid has met1 rails, met4 vertical straps every 54.28 um
+Signals use met1 to met4. The global route reserves 25, 20, 5 and 5 % of the tracks of
+met1 to met4 for the detailed router. With 45, 35, 10 and 10 % the solver's centre kept up
+to six tracks of overflow a gcell, and the nets around it detoured by up to three times
+their length (runs ``grt-4`` and ``grt-5``). With the lighter reserve the same placement
+routes globally without overflow, in 12.8 m of wire against 15.2 m (run ``route-2``), and
+the detailed router takes the denser solver centre. The grid has met1 rails, met4 vertical straps every 54.28 um
 over the logic, and met5 horizontal straps every 27.2 um over the whole block, which
 are the supply pins. The SRAMs' met4 supply pins join the met5 straps that cross them.
 The block is flat, so the whole IR-drop limit of 3 % (54 mV at 1.8 V) belongs to it,
