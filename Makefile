@@ -105,6 +105,13 @@ IMAGE_PNG ?= $(FLOW_BUILD)/place.png
 place-image:
 	IMAGE_ODB=$(IMAGE_ODB) IMAGE_PNG=$(IMAGE_PNG) KLAYOUT=klayout $(OPENROAD) scripts/layout_image.tcl
 
+# signal wire over the met1 to met4 track of each 20 um tile, from a routed DEF
+ROUTE_DEF ?= $(RESULTS)/6_final.def
+ROUTE_PNG ?= $(FLOW_BUILD)/route_density.png
+.PHONY: route-image
+route-image:
+	$${PYTHON_EXE:-python3} scripts/route_density.py $(ROUTE_DEF) $(ROUTE_PNG) $(SRAM_KIT)/lef
+
 # clock tree, with repair after it at both corners
 CTS_SETTINGS = $(foreach v,CTS_ARGS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT,$(v)=$($(v)))
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE

@@ -9,6 +9,14 @@ then ran ``signoff run signoff/seatbf.toml -j 8 --record`` and, beside it, the
 project's own checks on the final database. The whole run took 3738 s, of which the DRC
 took 3384 s, on a machine shared with a global route and other runs.
 
+.. image:: signoff-1.png
+   :width: 100%
+
+Signal wire of the routed database over the met1 to met4 track of each 20 um tile, in
+steps of 6.25 %, the darkest at 44 % and above, with the macros grey (``make
+route-image`` on the final DEF). The dark block west of the middle band is the solver's
+centre.
+
 Verdict
 -------
 
