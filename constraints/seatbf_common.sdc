@@ -65,8 +65,10 @@ set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports {scan_en tes
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 
 # resets
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$apb 0.0 [get_ports presetn]
+# the transit bound below counts from the pin, so the resets take no reference pin. With one, the path
+# started at the clock's mean arrival, which left 4.8 ns at ss for the test-mode reset to cross the core.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 # both resets are asserted asynchronously and released through synchronizers, so only their transit is bounded
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # no hold check on the raw resets, for the same reason
