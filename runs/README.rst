@@ -24,6 +24,7 @@ grt-4        8e156d2  global route -0.340     -7.0         0.150 (ff) 1419     n
 grt-5        95807ce  global route -9.114     -10397.6     -0.759     1419     n/a      1.38
 route-1      95807ce  detail route -15.163    n/a          -1.348     1419     74       1.38
 signoff-1    27ed244  sign-off     -15.164    -14170       -1.266     1419     147      1.38
+route-2      b8bbfe5  global route -0.847     -5.9         0.456      0        1919     n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -63,3 +64,7 @@ The hold figure of ``grt-5`` is at ss, on global-route parasitics.
 ``signoff-1`` is the first whole ``make signoff`` run, on the routed database of
 ``route-1`` with the final stage rebuilt (``signoff-1.rst``). Its DRC figure is the sign-off
 deck's markers, and its slack and hold are from the sign-off timing at ss in func.
+``route-2`` is the global route of the ``grt-4`` placement with lighter layer adjustments,
+the stage's repair and one antenna round (``route-2.rst``). Its slack and hold are on the
+routed estimate at ss after the antenna diodes, and its DRC figure is the router's
+violations when its detailed route was stopped in the fourteenth iteration.
