@@ -1,0 +1,48 @@
+grt-6: global route of the later changes
+========================================
+
+This run is ``make route`` from an empty build folder at commit 667c461, on 3 threads,
+stopped before detailed routing. It is the first layout of the synthesis that keeps the
+RTL's flop names, the clock tree split and padded for slew and port skew, and the reset
+and scan-enable constraints that count from the pin. The floorplan and placement
+settings are those of ``grt-4``.
+
+Results
+-------
+
+=========================================== ================ ================
+figure                                      ``route-2``      ``grt-6``
+=========================================== ================ ================
+overflow at the 5th, 10th, 15th round       697, 82, 22      1,670, 156, 152
+final overflow                              0                38
+wire length                                 12.82 m          13.44 m
+slew and load misses before the repair      264 and 89       366 and 78
+setup WNS before ``repair_timing``          -2.128 ns        -1.733 ns
+endpoints failing before the repair         1,884            3,268
+setup WNS after the repair                  -0.060 ns        -0.185 ns
+endpoints failing after the repair          46               52
+hold buffers of the repair                  65               152
+``repair_timing`` time                      8.5 min          29.7 min
+antenna diodes                              8,032            8,534
+=========================================== ================ ================
+
+The new tree adds 866 split copies and 307 delay buffers, and its sinks lie nearer
+their buffers, so the placement is slightly different and the route slightly longer. The
+38 tracks of overflow that the route leaves are few enough for the detailed router.
+
+Placement trials
+----------------
+
+Two placements of the same floorplan were tried to lower the wire demand of the
+solver's centre, which sets the detailed router's time in ``route-2``. Both ran on 4
+threads beside the other runs.
+
+* A target density of 0.32 in place of 0.35 stopped at global route with GRT-0029: a
+  buffer that the stage's repair inserted (``load_slew41597``) had no pin shape below
+  met4. It was not investigated.
+* The placer's routability mode, beside the timing-driven one, inflated the cells by
+  49.5 % in all and ended without reaching its congestion target (weighted congestion
+  1.29). Its global route had not finished when the session ended.
+
+Neither trial reached detailed routing, so neither answers whether the solver's centre
+routes faster.
