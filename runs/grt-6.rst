@@ -26,9 +26,29 @@ hold buffers of the repair                  65               152
 antenna diodes                              8,032            8,534
 =========================================== ================ ================
 
+The clock report of the tree on placement parasitics (``make clock-report``), against
+that of ``grt-4``, whose tree ``route-2`` kept:
+
+============== ================== ==================
+corner         ``grt-4``          ``grt-6``
+============== ================== ==================
+ss skew        1635 ps            629 ps
+ss insertion   5.997 ns           6.466 ns
+tt skew        923 ps             371 ps
+tt insertion   3.488 ns           3.739 ns
+ff skew        615 ps             277 ps
+ff insertion   2.400 ns           2.575 ns
+============== ================== ==================
+
+Skew falls by more than half and still misses 250 ps, and insertion rises by 0.2 to
+0.5 ns, further over 2.5 ns. The worst clock-pin slew in the tree is 1.21 ns at ss,
+under the SDC's 1.5 ns.
+
 The new tree adds 866 split copies and 307 delay buffers, and its sinks lie nearer
 their buffers, so the placement is slightly different and the route slightly longer. The
-38 tracks of overflow that the route leaves are few enough for the detailed router.
+38 tracks of overflow that the route leaves are few enough for the detailed router, but
+the antenna round's reroute ran through the congestion loop again and had not ended
+when the run was stopped, so no slack after the diodes was written.
 
 Placement trials
 ----------------
