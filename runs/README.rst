@@ -24,7 +24,7 @@ grt-4        8e156d2  global route -0.340     -7.0         0.150 (ff) 1419     n
 grt-5        95807ce  global route -9.114     -10397.6     -0.759     1419     n/a      1.38
 route-1      95807ce  detail route -15.163    n/a          -1.348     1419     74       1.38
 signoff-1    27ed244  sign-off     -15.164    -14170       -1.266     1419     147      1.38
-route-2      b8bbfe5  global route -0.847     -5.9         0.456      0        1919     n/a
+route-2      b8bbfe5  global route -0.847     -5.9         0.456      0        1765     n/a
 grt-6        667c461  global route -0.185     n/a          0.150      38       n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
@@ -68,7 +68,7 @@ deck's markers, and its slack and hold are from the sign-off timing at ss in fun
 ``route-2`` is the global route of the ``grt-4`` placement with lighter layer adjustments,
 the stage's repair and one antenna round (``route-2.rst``). Its slack and hold are on the
 routed estimate at ss after the antenna diodes, and its DRC figure is the router's
-violations when its detailed route was stopped in the fourteenth iteration.
+violations when its detailed route was stopped in the fifteenth iteration.
 ``grt-6`` is the global route of the later synthesis, clock tree and constraints
 (``grt-6.rst``). Its slack and hold are the repair's own on the routed estimate, before
 the antenna round, which had not ended when the run was stopped.

@@ -62,7 +62,11 @@ threads beside the other runs.
   met4. It was not investigated.
 * The placer's routability mode, beside the timing-driven one, inflated the cells by
   49.5 % in all and ended without reaching its congestion target (weighted congestion
-  1.29). Its global route had not finished when the session ended.
+  1.29). The spread placement routed globally in 16.48 m of wire against 13.44 m, with
+  56 tracks of overflow against 38 (3,109, 246 and 137 at the 5th, 10th and 15th round).
+  It lengthens the wire and does not relieve the solver's centre, and was stopped after
+  the global route.
 
-Neither trial reached detailed routing, so neither answers whether the solver's centre
-routes faster.
+Neither trial reached detailed routing. A partial placement blockage is the remaining
+placement-side fix: in a test of global placement alone, a 20 % limit over 600 x 400 um
+of the solver's centre cut the cell area there from 69,700 to 13,800 um2.

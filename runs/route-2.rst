@@ -64,8 +64,8 @@ violations by iteration, against ``route-1``::
     iteration   0        1        2        3       4       5       6       7      8
     route-1     141,964  83,329   78,174   25,630  8,537   3,997   2,431   1,569  1,164
     route-2     212,119  168,437  158,886  61,611  28,955  18,296  14,482  11,569  9,198
-    iteration   9        10       11       12      13      14
-    route-2     7,711    3,954    2,692    1,919
+    iteration   9        10       11       12      13
+    route-2     7,711    3,954    2,692    1,919   1,765
 
 From the tenth iteration on, the violations left lie in one area of about 400 x 400 um
 (x 1100 to 1500 um, y 600 to 1000 um), where the work matrix's read ports meet. The
@@ -75,9 +75,9 @@ elapsed time for about 60 to 70 minutes of processor time, about 2.2 of its 12 t
     [INFO DRT-0199]   Number of violations = 1919.
     [INFO DRT-0267] cpu time = 01:09:03, elapsed time = 00:31:34, memory = 9186.76 (MB), peak = 11587.35 (MB)
 
-At that pace the 25 iterations would have taken about eight hours, and the run was still
-at its thirteenth iteration when the session ended, so it has no routed database, final
-stage or sign-off run. Its result is the global route: the overflow and the detours are
+At that pace the 25 iterations would have taken about eight hours. The run was stopped
+in its fifteenth iteration, after 4 hours 9 minutes of detailed routing, so it has no
+routed database, final stage or sign-off run. Its result is the global route: the overflow and the detours are
 gone, while the wire demand of the solver's centre, which caused them, now sets the
 detailed router's time. The fix at the cause is the same as before, fewer read-port
 wires or a lower cell density over the solver's centre.

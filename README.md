@@ -27,7 +27,7 @@ on nets that the global route of `route-1` sent around its overflow.
 Run `route-2` (commit `b8bbfe5`, `runs/route-2.rst`) routed the same placement globally
 with no overflow, 12.82 m of wire instead of 15.24 m, and setup at -0.060 ns on the
 routed estimate after the stage's repair (-0.847 ns after antenna diodes). Its detailed
-route was stopped with 1,919 violations left after 13 iterations, all in the solver's
+route was stopped with 1,765 violations left after 14 iterations, all in the solver's
 centre, where the router's last iterations ran almost serially. The changes made since
 then, synthesis that keeps the RTL's flop names, a clock tree split and padded for slew
 and port skew, and reset and scan-enable constraints that count from the pin, are not yet
