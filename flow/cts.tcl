@@ -14,11 +14,15 @@ proc output_net {inst} {
 }
 
 # tree nets of a clock net, through buffers, inverters and gates
+# a trunk stage of two cells in parallel reaches its output net twice
 proc tree_nets {net} {
   set nets {}
+  set seen [dict create]
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
     lappend nets $net
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT" || ![tree_cell [$iterm getInst]]} continue
@@ -183,10 +187,10 @@ proc branches {port} {
 
 # the last cell of a chain in front of a hub is a clkbuf_8, since a clkbuf_2 into a clkinv_16 is slower
 # than its nominal stage and slows the hub's own edge
-proc delay_chain {port iterm count {last clkbuf_2}} {
+proc delay_chain {port iterms count {last clkbuf_2}} {
   set block [ord::get_db_block]
-  set location [[$iterm getInst] getLocation]
-  set net [$iterm getNet]
+  set location [[[lindex $iterms 0] getInst] getLocation]
+  set net [[lindex $iterms 0] getNet]
   for {set i 0} {$i < $count} {incr i} {
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__[expr {$i == $count - 1 ? $last : "clkbuf_2"}]]
     set buffer [odb::dbInst_create $block $master "${port}_delay_$::delay_count"]
@@ -199,13 +203,28 @@ proc delay_chain {port iterm count {last clkbuf_2}} {
     set net $out
     incr ::delay_count
   }
-  $iterm disconnect
-  $iterm connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 
-proc cells_for {gap share} {
-  set stage 0.17
-  return [expr {$share eq "nearest" ? int(round($gap / $stage)) : int(floor($gap * $share / $stage))}]
+# chain delay, first as estimated and then as measured on the previous round. The first cell of a chain
+# costs more than the others, because it takes the slow edge of its hub and drives the branch input.
+set ::chain_first 0.34
+set ::chain_next 0.21
+
+proc cells_for {gap share {chained 0}} {
+  set first [expr {$chained ? $::chain_next : $::chain_first}]
+  if {$share eq "nearest"} {
+    return [expr {$gap < $first / 2 ? 0 : 1 + int(round(($gap - $first) / $::chain_next))}]
+  }
+  set gap [expr {$gap * $share}]
+  return [expr {$gap < $first ? 0 : 1 + int(floor(($gap - $first) / $::chain_next))}]
+}
+
+proc median_of {values} {
+  return [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
 }
 
 source flow/padding.tcl
@@ -222,35 +241,73 @@ foreach branch $found {
     dict set hub_latest $hub $mean
   }
 }
+# a hub fed by a pair of trunk inverters is left to its branch chains, because after a chain was put on
+# the pair's net the stage measured its branches up to 0.26 ns later than a new session did
 set hubs_padded 0
 dict for {hub mean} $hub_latest {
-  set driver [[$block findNet $hub] getFirstOutput]
-  if {![string match clk_trunk_* [[$driver getInst] getName]]} continue
+  set output [[$block findNet $hub] getFirstOutput]
+  if {$output eq "NULL" || ![string match clk_trunk_* [[$output getInst] getName]]} continue
+  set driver [$output getInst]
+  set input [$driver findITerm A]
+  set feeders [llength [lsearch -all [lmap iterm [[$input getNet] getITerms] {$iterm getIoType}] OUTPUT]]
+  if {$feeders > 1} continue
   set count [cells_for [expr {$latest - $mean}] 0.8]
   if {$count < 1} continue
-  delay_chain clk [[$driver getInst] findITerm A] $count clkbuf_8
+  delay_chain clk $input $count clkbuf_8
   incr hubs_padded
 }
 utl::info FLW 942 [format "clk: %d hubs, latest branch mean %.3f ns, %d hubs delayed" [dict size $hub_latest] $latest $hubs_padded]
 detailed_placement
 
 # branch chains
-for {set round 0} {$round < 4} {incr round} {
+set rounds 6
+set chained [dict create]
+set chain_cells [dict create]
+for {set round 0} {$round < $rounds} {incr round} {
   estimate_parasitics -placement
   set padded 0
+  set previous $chained
+  set chained [dict create]
   foreach port {clk pclk} {
     set port_padded 0
     set found [branches $port]
     set latest [tcl::mathfunc::max {*}[lmap branch $found {lindex $branch 2}]]
+
+    # calibration on the chains of the previous round
+    set firsts {}
+    set nexts {}
     foreach branch $found {
       lassign $branch inst iterm mean
-      set count [cells_for [expr {$latest - $mean}] [expr {$round == 0 ? 0.8 : ($round == 3 ? "nearest" : 1.0)}]]
+      if {![dict exists $previous $inst]} continue
+      lassign [dict get $previous $inst] before count had
+      set delta [expr {$mean - $before}]
+      if {$had} {
+        lappend nexts [expr {$delta / $count}]
+      } elseif {$count == 1} {
+        lappend firsts $delta
+      }
+    }
+    if {[llength $nexts] >= 5} {
+      set ::chain_next [median_of $nexts]
+    }
+    if {[llength $firsts] >= 5} {
+      set ::chain_first [median_of $firsts]
+    }
+
+    foreach branch $found {
+      lassign $branch inst iterm mean
+      set had [dict exists $chain_cells $inst]
+      set share [expr {$round == 0 ? 0.8 : ($round == $rounds - 1 ? "nearest" : 1.0)}]
+      set count [cells_for [expr {$latest - $mean}] $share $had]
       if {$count < 1} continue
       delay_chain $port $iterm $count
+      dict set chained $inst [list $mean $count $had]
+      dict incr chain_cells $inst $count
       incr port_padded
     }
     incr padded $port_padded
-    utl::info FLW 937 [format "%s round %d: %d branches, latest mean %.3f ns, %d delayed" $port $round [llength $found] $latest $port_padded]
+    utl::info FLW 937 [format "%s round %d: %d branches, latest mean %.3f ns, %d delayed, cells of %.3f then %.3f ns" \
+      $port $round [llength $found] $latest $port_padded $::chain_first $::chain_next]
   }
   if {$padded == 0} break
   detailed_placement
@@ -266,3 +323,24 @@ repair_timing_helper
 source flow/padding.tcl
 detailed_placement
 check_placement -verbose
+
+# branch spread and cells of the tree after repair
+estimate_parasitics -placement
+foreach port {clk pclk} {
+  set means [lmap branch [branches $port] {lindex $branch 2}]
+  set cells 0
+  set gates 0
+  foreach net [tree_nets [[$block findBTerm $port] getNet]] {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} continue
+    set inst [$output getInst]
+    set driving [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm getIoType}] OUTPUT]]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      incr gates $driving
+    } else {
+      incr cells $driving
+    }
+  }
+  utl::info FLW 943 [format "%s after repair: %d buffers and inverters, %d clock gates, %d branches, mean arrival %.3f to %.3f ns" \
+    $port $cells $gates [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}

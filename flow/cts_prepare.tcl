@@ -55,10 +55,11 @@ foreach inst [$block getInsts] {
 set ::trunk_macros $macro_boxes
 
 # clock sinks by location
-# a branch is halved (two-means along the longer side) until a part holds at most 250 sinks within
-# a half perimeter of 400 um, so that the tree builder puts at most three levels below a gate or tap
-set part_sinks 250
-set part_span 400
+# a branch is halved (two-means along the longer side) until a part holds at most 60 sinks within a half
+# perimeter of 250 um. Below a gate of 250 sinks the tree builder's subtree took up to 1.35 ns at ss, and
+# below one of 60 sinks up to 1.0 ns.
+set part_sinks 60
+set part_span 250
 
 proc sink_box {points} {
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
@@ -243,14 +244,16 @@ estimate_parasitics -placement
 repair_design
 
 # trunk
-# clk_root drives the gates, taps and SRAM drivers through clkinv_16 stages. The inputs are halved
-# recursively, and each half is reached from the branch point that is the median of the driver and the
-# two halves' centroids, so that no path turns back towards the root. Each stage drives one arm of at most
-# 1.1 mm, so that a far branch pays for its own wire only, and each final hub drives at most twelve inputs
-# within 600 um. A hub is a clkinv_16 or a clkbuf_16, whichever gives the path an even number of inversions.
+# clk_root drives the gates, taps and SRAM drivers through clkinv_16 stages. At each branch point the inputs
+# are halved twice, and each of the four groups is reached from the median of the driver and the groups'
+# centroids. An arm longer than 1.1 mm is divided evenly between stages, and a stage whose arm is longer
+# than 500 um is a pair of clkinv_16 in parallel. Each hub drives at most 24 inputs within 800 um, and is a
+# clkinv_16 or a clkbuf_16, whichever gives the path an even number of inversions.
 set ::trunk_segment [expr {1100 * $dbu}]
-set ::trunk_hub_inputs 12
-set ::trunk_hub_span [expr {600 * $dbu}]
+set ::trunk_pair [expr {500 * $dbu}]
+set ::trunk_ways 2
+set ::trunk_hub_inputs 24
+set ::trunk_hub_span [expr {800 * $dbu}]
 set ::trunk_count 0
 set ::trunk_nets {}
 set ::trunk_cells {}
@@ -279,56 +282,97 @@ proc free_site {x y} {
   return [list $x $y]
 }
 
-proc trunk_cell {master net x y} {
+# a stage on a long arm is two clkinv_16 side by side on the same input and output net
+proc trunk_cell {master net x y {pair 0}} {
   set block [ord::get_db_block]
   set name "clk_trunk_$::trunk_count"
   incr ::trunk_count
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
   set out [odb::dbNet_create $block $name]
   $out setSigType CLOCK
-  [$cell findITerm A] connect $net
-  foreach iterm [$cell getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      $iterm connect $out
+  lassign [free_site $x $y] x y
+  set library_master [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+  set names [expr {$pair ? [list $name ${name}_pair] : [list $name]}]
+  foreach cell_name $names {
+    set cell [odb::dbInst_create $block $library_master $cell_name]
+    [$cell findITerm A] connect $net
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        $iterm connect $out
+      }
     }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend ::trunk_cells $cell_name
+    incr x [$library_master getWidth]
   }
-  $cell setLocation {*}[free_site $x $y]
-  $cell setPlacementStatus PLACED
   lappend ::trunk_nets $out
-  lappend ::trunk_cells $name
   return $out
 }
 
-proc median {a b c} {
-  return [lindex [lsort -integer [list $a $b $c]] 1]
+proc median_of {values} {
+  return [lindex [lsort -integer $values] [expr {[llength $values] / 2}]]
+}
+
+proc hub_fits {loads} {
+  lassign [sink_box $loads] x0 y0 x1 y1
+  return [expr {[llength $loads] <= $::trunk_hub_inputs && ($x1 - $x0) + ($y1 - $y0) <= $::trunk_hub_span}]
+}
+
+# the groups of a branch point, up to trunk_ways halvings deep
+proc groups {loads depth} {
+  if {$depth == 0 || [hub_fits $loads]} {
+    return [list $loads]
+  }
+  set found {}
+  foreach half [halves $loads] {
+    lappend found {*}[groups $half [expr {$depth - 1}]]
+  }
+  return $found
+}
+
+# next point of the trunk towards a set of inputs: their hub, or the branch point that is the median
+# of the driver and the groups' centroids, so that no path turns back towards the root
+proc next_point {x y loads} {
+  if {[hub_fits $loads]} {
+    return [list {*}[centroid $loads] {}]
+  }
+  set parts [groups $loads $::trunk_ways]
+  set xs [list $x]
+  set ys [list $y]
+  foreach part $parts {
+    lassign [centroid $part] cx cy
+    lappend xs $cx
+    lappend ys $cy
+  }
+  return [list [median_of $xs] [median_of $ys] $parts]
+}
+
+# arm of a stage at x y, as one step of an evenly divided path to its next point
+proc arm_length {x y loads} {
+  lassign [next_point $x $y $loads] bx by
+  set distance [expr {abs($bx - $x) + abs($by - $y)}]
+  return [expr {$distance / max(1, int(ceil(double($distance) / $::trunk_segment)))}]
+}
+
+proc stage {net x y inverted loads} {
+  set pair [expr {[arm_length $x $y $loads] > $::trunk_pair}]
+  grow [trunk_cell clkinv_16 $net $x $y $pair] $x $y [expr {!$inverted}] $loads
 }
 
 proc grow {net x y inverted loads} {
-  lassign [sink_box $loads] x0 y0 x1 y1
-  set hub [expr {[llength $loads] <= $::trunk_hub_inputs && ($x1 - $x0) + ($y1 - $y0) <= $::trunk_hub_span}]
-  if {$hub} {
-    lassign [centroid $loads] bx by
-  } else {
-    set parts [halves $loads]
-    lassign [centroid [lindex $parts 0]] ax ay
-    lassign [centroid [lindex $parts 1]] cx cy
-    set bx [median $x $ax $cx]
-    set by [median $y $ay $cy]
-  }
+  lassign [next_point $x $y $loads] bx by parts
   set distance [expr {abs($bx - $x) + abs($by - $y)}]
   if {$distance > $::trunk_segment} {
-    set step [expr {double($::trunk_segment) / $distance}]
-    set rx [expr {int($x + $step * ($bx - $x))}]
-    set ry [expr {int($y + $step * ($by - $y))}]
-    grow [trunk_cell clkinv_16 $net $rx $ry] $rx $ry [expr {!$inverted}] $loads
-  } elseif {$hub} {
+    set step [expr {1.0 / ceil(double($distance) / $::trunk_segment)}]
+    stage $net [expr {int($x + $step * ($bx - $x))}] [expr {int($y + $step * ($by - $y))}] $inverted $loads
+  } elseif {[llength $parts] == 0} {
     set out [trunk_cell [expr {$inverted ? "clkinv_16" : "clkbuf_16"}] $net $bx $by]
     foreach load $loads {
       [lindex $load 0] connect $out
     }
   } else {
     foreach part $parts {
-      grow [trunk_cell clkinv_16 $net $bx $by] $bx $by [expr {!$inverted}] $part
+      stage $net $bx $by $inverted $part
     }
   }
 }
@@ -342,6 +386,15 @@ foreach iterm [$root_net getITerms] {
   $iterm disconnect
 }
 set root_xy [[$block findInst clk_root] getLocation]
+
+# a second clkbuf_16 beside clk_root, on the same nets, drives the first arm with it
+set root [$block findInst clk_root]
+set twin [odb::dbInst_create $block [$root getMaster] clk_root_pair]
+[$twin findITerm A] connect [[$root findITerm A] getNet]
+[$twin findITerm X] connect $root_net
+$twin setLocation [expr {[lindex $root_xy 0] + [[$root getMaster] getWidth]}] [lindex $root_xy 1]
+$twin setPlacementStatus PLACED
+
 grow $root_net {*}$root_xy 0 $trunk_loads
 utl::info FLW 940 "trunk of $::trunk_count cells to [llength $trunk_loads] gates, taps and SRAM drivers"
 
