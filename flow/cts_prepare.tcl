@@ -396,7 +396,7 @@ $twin setLocation [expr {[lindex $root_xy 0] + [[$root getMaster] getWidth]}] [l
 $twin setPlacementStatus PLACED
 
 grow $root_net {*}$root_xy 0 $trunk_loads
-utl::info FLW 940 "trunk of $::trunk_count cells to [llength $trunk_loads] gates, taps and SRAM drivers"
+utl::info FLW 940 "trunk of [llength $::trunk_cells] cells in $::trunk_count stages to [llength $trunk_loads] gates, taps and SRAM drivers"
 
 # repair_clock_inverters would clone every trunk inverter at each of its loads
 foreach name $::trunk_cells {
