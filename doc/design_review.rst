@@ -209,9 +209,13 @@ Design review
        each SRAM clock pin, the tree builder below them only, and delay chains that
        balance every branch. On placement parasitics skew is 232, 205 and 193 ps at ss,
        tt and ff and the port registers lie within 0.09 ns of the mean arrival, but
-       insertion is 4.26 ns at ss against 3.0 ns (``clock-1``). The global router drops
-       the wide rule on congested trunk nets, and the tree is not yet in a routed run.
-     - ``clocks`` check; clock report at every corner and mode; run ``clock-1``
+       insertion is 4.26 ns at ss against 3.0 ns (``clock-1``). Paired ``clkinv_16``
+       stages on the long arms, branch points of four groups and gate parts of 60 sinks
+       bring insertion to 3.76 ns at ss with skew of 184, 171 and 155 ps (``clock-2``),
+       still 0.76 ns over the target. The global router drops the wide rule on congested
+       trunk nets, and neither tree is yet in a routed run.
+     - ``clocks`` check; clock report at every corner and mode; runs ``clock-1`` and
+       ``clock-2``
    * - D4
      - Signal wires of two unfinished lane nets cross ``u_cov_bank0`` and ``u_cov_bank3``
        on met1 to met3 and give 147 DRC markers, 638 LVS faults and 7 shorts.

@@ -330,8 +330,8 @@ proc groups {loads depth} {
   return $found
 }
 
-# next point of the trunk towards a set of inputs: their hub, or the branch point that is the median
-# of the driver and the groups' centroids, so that no path turns back towards the root
+# next point of the trunk towards a set of inputs: their hub, or the branch point at the median of the
+# driver and the groups' centroids
 proc next_point {x y loads} {
   if {[hub_fits $loads]} {
     return [list {*}[centroid $loads] {}]

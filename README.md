@@ -51,14 +51,17 @@ stalled at 1,765 violations in the solver's centre. Since then:
   routed estimate after the stage's repair, skew 223 ps and insertion 4.33 ns at ss. Its
   antenna diodes took setup to -1.196 ns, so the global route now places jumpers only
   (-0.408 ns, 1,249 nets left for the repair after detailed routing).
+- `clock-2` rebuilds the tree of `grt-9` with paired trunk stages on the long arms, branch
+  points of four groups and gate parts of 60 sinks: insertion at ss falls from 4.33 to
+  3.76 ns, still over 3.0 ns, and skew is 184 ps at ss on placement parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | -15.164 ns on the routed database of `route-1`; -0.847 ns on the routed estimate of `route-2` | `signoff-1`, `route-2` |
 | APB clock, 0.6 ns | 20 ns, setup met | met placed | `grt-4` |
 | hold, 50 ps | met | -1.266 ns at ss, -0.455 ns at ff on the routed database; met on the routed estimate of `route-2` | `signoff-1`, `route-2` |
-| clock skew, `clk` | 250 ps | 232 ps at ss, 205 ps at tt, 193 ps at ff on placement parasitics; 1635 ps at ss on the routed `route-1` | `clock-1`, `signoff-1` clock reports |
-| clock insertion, `clk` | 3.0 ns at ss | 4.258 ns at ss, 1.784 ns at ff on placement parasitics | `clock-1` clock report |
+| clock skew, `clk` | 250 ps | 184 ps at ss, 171 ps at tt, 155 ps at ff on placement parasitics; 1635 ps at ss on the routed `route-1` | `clock-2`, `signoff-1` clock reports |
+| clock insertion, `clk` | 3.0 ns at ss | 3.757 ns at ss, 1.572 ns at ff on placement parasitics | `clock-2` clock report |
 | snapshot spacing | 18 cycles | 18 | bench `workload` |
 | gap solve time | 720 cycles or less | 713 | bench `workload` |
 | beam latency | exactly 22 cycles | 22 on every sample | bench `workload` |
