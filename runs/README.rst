@@ -34,7 +34,7 @@ grt-9        19e8f61  global route -1.196     -76.0        0.507      0        n
 grt-9b       7bd96f6  global route -0.408     -4.6         0.500      0        n/a      n/a
 centre-1     bcd2275  global route n/a        n/a          n/a        138716   n/a      n/a
 clock-1      b09ce79  clock tree   0.000      0.0          0.126      n/a      n/a      n/a
-clock-2      fed506b  clock tree   -0.149     -0.1         0.150      n/a      n/a      n/a
+clock-2      6a3f732  clock tree   -0.149     -0.1         0.150      n/a      n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or

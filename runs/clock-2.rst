@@ -5,10 +5,10 @@ This run rebuilds the clock tree of ``clk`` on the placed database of ``grt-9`` 
 RTL, designed trunk of ``clock-1``) with ``make cts`` and measures each tree with
 ``make clock-report`` on placement parasitics. The build folder was seeded with the
 results and stage stamps of ``grt-9``, so only the clock-tree stage ran. Seven trees were
-built, and the last one is committed (commit fed506b). Trees 3 to 5 ran on 3 threads
+built, and the last one is committed (commit 6a3f732). Trees 3 to 5 ran on 3 threads
 beside a clock report on 1 thread, the others on 4 threads. The committed stage was run
-once more on 4 threads after its trunk message was changed, and its log and clock report
-repeated those of tree 7 line for line.
+twice more on 4 threads, after its trunk message and one comment were changed, and each
+time its log and clock report repeated those of tree 7 line for line.
 
 Where the insertion went
 ------------------------
@@ -85,10 +85,25 @@ grt-9  tree of ``grt-9``                               223 ps   4.327 ns  203 ps
 3      as 2, chain cell taken as 0.24 ns, six rounds   353 ps   3.881 ns  212 ps   2.259 ns  174 ps   1.604 ns  60
 4      as 3, second root buffer, first and further     324 ps   3.854 ns  196 ps   2.223 ns  165 ps   1.574 ns  60
        chain cells measured on every round
-5      as 4, delays recomputed before each round       not reported, stage log identical to 4
+5      as 4, delays recomputed before each round       n/a      n/a       n/a      n/a       n/a      n/a       n/a
 6      as 4, single hubs                               331 ps   3.732 ns  199 ps   2.178 ns  140 ps   1.538 ns  60
 7      as 6, no hub chain behind a pair                184 ps   3.757 ns  171 ps   2.211 ns  155 ps   1.572 ns  62
 =====  ==============================================  =======  ========  =======  ========  =======  ========  ======
+
+Tree 5 was not reported, since its stage log was identical to that of tree 4. Sink slew
+at tt and the worst port register against the mean arrival, for the same trees:
+
+=====  =============  ==========  ==========  ==========
+Tree   sink slew tt   port ss     port tt     port ff
+=====  =============  ==========  ==========  ==========
+grt-9  119 ps         -0.095 ns   +0.074 ns   +0.074 ns
+1      119 ps         -0.176 ns   -0.091 ns   +0.063 ns
+2      113 ps         -0.186 ns   +0.118 ns   +0.103 ns
+3      113 ps         -0.191 ns   +0.104 ns   +0.093 ns
+4      113 ps         +0.103 ns   +0.099 ns   +0.090 ns
+6      113 ps         -0.127 ns   +0.076 ns   +0.063 ns
+7      113 ps         -0.090 ns   +0.083 ns   +0.080 ns
+=====  =============  ==========  ==========  ==========
 
 Trees were first compared by building the trunk alone on the placed database and timing
 its inputs at ss. The grt-9 trunk reached its latest input at 2.83 ns, and the trunk of
@@ -158,7 +173,7 @@ setup WNS before repair                 -0.591 ns   -0.693 ns
 endpoints failing before repair         744         1,017
 setup WNS after repair                  -0.107 ns   -0.149 ns
 hold buffers                            459         594
-stage time (ORFS elapsed, 4 threads)    5:05        6:08, 6:26
+stage time (ORFS elapsed, 4 threads)    5:05        6:08 to 6:26
 ======================================  ==========  ==========
 
 ``check_placement`` passes at the end of the stage, and the repair after the tree runs as
