@@ -202,5 +202,8 @@ model of a net with two drivers. No global or detailed route was run on the new 
 the clock on routed parasitics, the repair at global route and the sign-off ``clocks``
 check were not seen, nor whether the router keeps the pairs' outputs as one net without
 DRC. The 255 gate clones were not checked by the sign-off equivalence and clock checks.
+The pairs make nets with two drivers, which the sign-off ``structure`` check may report
+as badly driven; if it does, the pair becomes one stronger driver or is listed with its
+reason.
 ``make clock-report-fault`` was run on the committed tree and failed on its 1 ps targets
 as intended.
