@@ -37,29 +37,32 @@ figure                   ``grt-9``             ``grt-10``            ``grt-11``
 ======================== ===================== ===================== =====================
 met1 to met4 reserve     0.25 0.2 0.05 0.05    0.45 0.35 0.1 0.1     0.45 0.35 0.05 0.05
 met1 capacity left       1,072,866 (72.8 %)    756,452 (51.3 %)      not read
-overflow, 20th round     576 (0 at the end)    4,014 to 4,265        22,790
-trunk rules dropped      1                     6 after 2 h           0 after 22 min
-result                   routed, 12 min        stopped               stopped
+overflow                 0 at the end          4,014 to 4,616 at     22,790 at the 20th
+                                               the ends of rounds    rip-up iteration of
+                                               2 to 6                the first round
+trunk rules dropped      1                     6 in 2 h              none in 22 min
+result                   routed in 12 min      stopped               stopped
 ======================== ===================== ===================== =====================
 
-``grt-10`` uses route-1's reserve. Its overflow stays near 4,000 tracks in every round,
-against 1,419 for route-1's older netlist. Each time rounds of rip-up leave overflow on a
-clock trunk net, the router drops that net's wide rule and starts its 30 rounds again
-(about 17 minutes each), one net at a time::
+``grt-10`` uses route-1's reserve. Its overflow stays above 4,000 tracks in every round
+whose report was kept, against 1,419 for route-1's older netlist. (The first round's
+reports were written over by the second.) Each time the rounds of rip-up leave overflow
+on a clock trunk net, the router drops that net's wide rule and starts its 30 rounds
+again, about 17 minutes each, one net at a time::
 
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_trunk_53
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_trunk_43
 
-``grt-11`` keeps met3 and met4 light. Its overflow was five times that of ``grt-10`` at
-the same round, 17,463 tracks of it on gcell edges with no capacity left, and it was stopped
-after its first 20 rounds.
+``grt-11`` keeps met3 and met4 light. It was stopped in its first round, with 22,790
+tracks of overflow, 17,463 of them on gcell edges with no capacity left. The two runs
+were not compared at the same round, and ``grt-11`` was not run long enough to judge it.
 
 Result
 ------
 
 On this placement the centre's wire does not fit into met1 to met4 with the reserve that
 let route-1's detailed route converge: the overflow of ``grt-10`` is three times route-1's,
-and the wide clock-trunk rule turns each leftover into another half hour of global route.
+and the wide clock-trunk rule turns each leftover into another 17 minutes of global route.
 The lighter reserve routes globally, but its detailed route stalls (``route-4``). The fix
 has to lower the centre's wire itself, in the work matrix's read and write structure
 (review finding D1), before the heavier reserve is taken up.
