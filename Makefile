@@ -442,38 +442,40 @@ eco-equiv-fault: eco-rtl
 	mkdir -p $(EQUIV_FAULT)
 	cp -r $(ECO)/rtl $(EQUIV_FAULT)/rtl
 	patch -d $(EQUIV_FAULT) -p1 --fuzz=0 --batch < eco/floor_always.patch
-	! $(EQUIV_RUN) EQUIV_GOLD='$(RTL_FILES)' EQUIV_GOLD_NETLIST=0 \
+	! $(EQUIV_RUN) EQUIV_HOLD=1 EQUIV_GOLD='$(RTL_FILES)' EQUIV_GOLD_NETLIST=0 \
 	  EQUIV_GATE='$(subst $(ECO)/rtl/,$(EQUIV_FAULT)/rtl/,$(ECO_RTL_FILES))' EQUIV_GATE_NETLIST=0 \
 	  timeout $(EQUIV_TIMEOUT) yosys -q -c scripts/eco_equiv.tcl -l $(EQUIV_FAULT)/equiv.log > $(EQUIV_FAULT)/yosys.out 2>&1
 	grep -m3 -E "Unproven \\\$$equiv .*u_pivot" $(EQUIV_FAULT)/equiv.log
 	grep -E "^ERROR: Found [0-9]+ unproven" $(EQUIV_FAULT)/equiv.log
 	@echo "eco-equiv-fault: the floor without its enable was not proved equivalent"
 
-# the eco revision's netlist, synthesized from build/eco/rtl with the base's settings into its own variant
-ECO_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
-.PHONY: eco-synth
-eco-synth: eco-rtl $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
-	$(ORFS) FLOW_VARIANT=eco RTL_FILES='$(ECO_RTL_FILES)' do-yosys-canonicalize do-yosys do-1_synth
-	@grep -E "Chip area|cells$$" $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco/synth_stat.txt | tail -3
+# stage 1 of the pivot unit after a floored pivot, from the eco rtl
+ECO_FLOOR_VALUES = $(ECO)/floor_values.txt
+.PHONY: eco-values
+eco-values: eco-rtl
+	FLOOR_RTL=$(ECO)/rtl FLOOR_VALUES=$(ECO_FLOOR_VALUES) yosys -q -c scripts/eco_floor_values.tcl -l $(ECO)/floor_values.log
+	@cat $(ECO_FLOOR_VALUES)
 
-# the pivot floor on the routed base: changed cones swapped, two scan flops on existing leaves, incremental route,
-# then the final report and GDS of the eco variant
+# the pivot floor on the routed base: gates at the stage 1 flops, two scan flops on existing leaves, incremental
+# route, then the final report and GDS of the eco variant
+ECO_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 ECO_BASE_ODB ?= $(RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(RESULTS)/6_final.sdc
-ECO_NETLIST ?= $(ECO_RESULTS)/1_synth.odb
 ECO_DIR = $(FLOW_BUILD)/eco
-ECO_MODULES ?= u_chol_solve/* u_bf_regs/*
-ECO_SCOPE ?= u_chol_solve/u_pivot/* u_bf_regs/* u_chol_solve/floor_en_copy
+ECO_NETLIST = $(ECO_RESULTS)/6_0_eco.v
 ECO_THREADS ?= 2
+ECO_FANOUT ?= 16
 # 0 stops after the netlist edit and legalization and writes the placed database, for a look at the patch
 ECO_ROUTE ?= 1
+ECO_NAMES = ECO_PIVOT=u_chol_solve/u_pivot ECO_REGISTERS=u_bf_regs ECO_WRITE_DATA=u_apb_slave/req_wdata \
+  ECO_ADDRESS=u_apb_slave/req_addr ECO_SLOT_TWIN='u_chol_solve/bin u_chol_solve/sol_w_bin' ECO_SLOT_DATA=u_chol_solve/next_bin
 .PHONY: eco-layout
-eco-layout:
+eco-layout: eco-values $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc
-	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SDC=$(ECO_BASE_SDC) ECO_NETLIST=$(ECO_NETLIST) ECO_DIR=$(ECO_DIR) \
-	  ECO_MODULES='$(ECO_MODULES)' ECO_SCOPE='$(ECO_SCOPE)' ECO_ROUTE=$(ECO_ROUTE) \
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SDC=$(ECO_BASE_SDC) ECO_DIR=$(ECO_DIR) ECO_FLOOR_VALUES=$(ECO_FLOOR_VALUES) \
+	  ECO_NETLIST_OUT=$(ECO_NETLIST) ECO_FANOUT=$(ECO_FANOUT) ECO_ROUTE=$(ECO_ROUTE) $(ECO_NAMES) \
 	  $(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco_pivot_floor.tcl RUN_LOG_NAME_STEM=6_0_eco_pivot_floor run
 	$(if $(filter 1,$(ECO_ROUTE)),$(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds)
 

@@ -8,45 +8,54 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out $::env(ECO_DIR)
 file mkdir $out
-interp recursionlimit {} 50000
 set start [clock seconds]
+set report [open $out/eco_pivot_floor.txt w]
 
-# eco netlist in a database of its own
-set eco_db [odb::dbDatabase_create]
-odb::read_db $eco_db $::env(ECO_NETLIST)
-set eco_block [[$eco_db getChip] getBlock]
-utl::info FLW 970 "eco netlist [$eco_block getName]: [llength [$eco_block getInsts]] cells"
-
-proc cell_type {master} {
-  regsub {^sky130_fd_sc_hd__} [$master getName] {} name
-  regsub {_[0-9]+$} $name {} name
-  return $name
+proc say {text} {
+  puts $::report $text
+  puts $text
 }
 
-proc is_register {master} {
-  if {[$master isBlock]} {
-    return 1
+proc master {name} {
+  set cell [$::db findMaster sky130_fd_sc_hd__$name]
+  if {$cell eq "NULL"} {
+    utl::error FLW 970 "no cell $name in the kit"
   }
-  foreach pin {CLK CLK_N GATE GATE_N} {
-    if {[$master findMTerm $pin] ne "NULL"} {
-      return 1
+  return $cell
+}
+
+proc is_flop {master} {
+  expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}
+}
+
+# registers by their rtl name, without the suffix that yosys gives a flop
+foreach inst [$block getInsts] {
+  if {[is_flop [$inst getMaster]]} {
+    set register([regsub {\$_\w+_$} [$inst getName] {}]) $inst
+  }
+}
+
+proc bit_name {name width index} {
+  expr {$width == 1 ? $name : "$name\\\[$index\\\]"}
+}
+
+proc register {name {required 1}} {
+  if {[info exists ::register($name)]} {
+    return $::register($name)
+  }
+  if {$required} {
+    utl::error FLW 971 "the base has no register $name"
+  }
+  return NULL
+}
+
+proc output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  return 0
-}
-
-proc is_repeater {type} {
-  regexp {^(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)$} $type
-}
-
-proc is_diode {inst} {
-  string match *diode* [[$inst getMaster] getName]
-}
-
-# register names lose the cell-type suffix that yosys gives them
-proc register_name {name} {
-  regsub {\$_\w+_$} $name {} name
-  return $name
+  return NULL
 }
 
 proc driver {net} {
@@ -58,20 +67,50 @@ proc driver {net} {
   return NULL
 }
 
-proc data_inputs {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N SCD SCE}} continue
-    lappend pins $iterm
-  }
-  return $pins
+proc q_net {name} {
+  [[register $name] findITerm Q] getNet
 }
 
-# output functions of the kit's cells, from the Liberty, as Tcl procs over 256-bit words
-set width 256
-set mask [expr {(1 << $width) - 1}]
-expr {srand(1)}
+# new cells and nets, each cell with its pins as pin net pairs
+set added {}
+set touched {}
+proc add_net {name} {
+  set candidate $name
+  for {set index 1} {[$::block findNet $candidate] ne "NULL"} {incr index} {
+    set candidate ${name}_$index
+  }
+  odb::dbNet_create $::block $candidate
+}
+
+proc add_cell {type name pins} {
+  set candidate $name
+  for {set index 1} {[$::block findInst $candidate] ne "NULL"} {incr index} {
+    set candidate ${name}_$index
+  }
+  set cell [odb::dbInst_create $::block [master $type] $candidate]
+  foreach {pin net} $pins {
+    [$cell findITerm $pin] connect $net
+  }
+  lappend ::added $cell
+  return $cell
+}
+
+proc gate {type name pins} {
+  set net [add_net ${name}_out]
+  set cell [add_cell $type $name $pins]
+  [output $cell] connect $net
+  return $net
+}
+
+# a register pin moved to a new net; its old net loses a load
+proc reconnect {iterm net} {
+  lappend ::touched [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# liberty functions of the kit's cells, as procs over 64-bit words
+set mask [expr {(1 << 64) - 1}]
 namespace eval function {}
 set handle [open [lindex $::env(SLOW_LIB_FILES) 0]]
 set cell ""
@@ -79,59 +118,44 @@ set pin ""
 while {[gets $handle line] >= 0} {
   if {[regexp {^\s*cell \("([^"]+)"\)} $line -> cell]} continue
   if {[regexp {^\s*pin \("([^"]+)"\)} $line -> pin]} continue
-  if {[regexp {^\s*function : "([^"]*)"} $line -> text] && ![string match *VPWR* $text] && $pin ne ""} {
+  if {[regexp {^\s*function : "([^"]*)"} $line -> text] && $pin ne ""} {
     set names [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $text]]
     set body [string map {! ~ + |} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$&}]]
     if {$text eq "1"} {
       set body $::mask
     }
     proc function::$cell/$pin $names "expr {($body) & \$::mask}"
-    set pins($cell/$pin) $names
+    set inputs($cell/$pin) $names
   }
 }
 close $handle
 
-# every leaf (register or macro output, port) takes one random word, the same in both netlists. A register that
-# only the eco netlist has reads 0 in mode eco0, which is the eco revision with its new enable flops held at 0.
-proc leaf {mode key} {
-  if {$mode eq "eco0" && [info exists ::new_leaf($key)]} {
-    return 0
+# value of a net on random words at every flop output and port, with some nets forced
+proc word {key} {
+  if {![info exists ::leaf_word($key)]} {
+    set ::leaf_word($key) [expr {(int(rand() * 4294967296) << 32) | int(rand() * 4294967296)}]
   }
-  if {![info exists ::leaves($key)]} {
-    set word 0
-    for {set i 0} {$i < $::width / 32} {incr i} {
-      set word [expr {($word << 32) | int(rand() * 4294967296)}]
-    }
-    set ::leaves($key) $word
-  }
-  return $::leaves($key)
+  return $::leaf_word($key)
 }
 
-proc value {mode net} {
-  if {$net eq "NULL"} {
-    return 0
+proc value {net} {
+  set key [$net getName]
+  if {[info exists ::forced($key)]} {
+    return $::forced($key)
   }
-  set key $mode,[$net getName]
   if {[info exists ::values($key)]} {
     return $::values($key)
   }
   set source [driver $net]
   if {$source eq "NULL"} {
-    set bterms [$net getBTerms]
-    set result [expr {[llength $bterms] ? [leaf $mode port:[[lindex $bterms 0] getName]] : 0}]
+    set result [word net:$key]
   } else {
     set inst [$source getInst]
-    set master [$inst getMaster]
-    set pin [[$source getMTerm] getName]
-    set name [$master getName]/$pin
-    if {[is_register $master] || ![info exists ::pins($name)]} {
-      set result [leaf $mode reg:[register_name [$inst getName]]/$pin]
+    set name [[$inst getMaster] getName]/[[$source getMTerm] getName]
+    if {[is_flop [$inst getMaster]] || ![info exists ::inputs($name)]} {
+      set result [word net:$key]
     } else {
-      set ::values($key) 0
-      set arguments {}
-      foreach input $::pins($name) {
-        lappend arguments [value $mode [[$inst findITerm $input] getNet]]
-      }
+      set arguments [lmap pin $::inputs($name) {value [[$inst findITerm $pin] getNet]}]
       set result [function::$name {*}$arguments]
     }
   }
@@ -139,251 +163,99 @@ proc value {mode net} {
   return $result
 }
 
-proc constant {word} {
-  expr {$word == 0 || $word == $::mask}
+# nets of a flop's next-state logic, nearest first, up to its flops and ports
+proc cone {net} {
+  set order {}
+  set queue [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    lappend order $current
+    set source [driver $current]
+    if {$source eq "NULL" || [is_flop [[$source getInst] getMaster]]} continue
+    foreach iterm [[$source getInst] getITerms] {
+      set next [$iterm getNet]
+      if {![$iterm isInputSignal] || $next eq "NULL" || [$next isSpecial] || [dict exists $seen [$next getName]]} continue
+      dict set seen [$next getName] 1
+      lappend queue $next
+    }
+  }
+  return $order
 }
 
-# a pattern that starts with ! leaves its matches out
-# changed by the eco: another function with the new flops free, or a new flop in its fan-in, which random words
-# can miss behind a rare condition such as a register address
-proc affected {net} {
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set key [$net getName]
-  if {[info exists ::affected_net($key)]} {
-    return $::affected_net($key)
-  }
-  set ::affected_net($key) 0
-  set result [expr {[value eco0 $net] != [value eco1 $net]}]
-  set source [driver $net]
-  if {!$result && $source ne ""} {
-    if {$source ne "NULL"} {
-      set inst [$source getInst]
-      if {[is_register [$inst getMaster]]} {
-        set result [info exists ::new_leaf(reg:[register_name [$inst getName]]/[[$source getMTerm] getName])]
-      } else {
-        foreach iterm [data_inputs $inst] {
-          if {[affected [$iterm getNet]]} {
-            set result 1
-            break
-          }
-        }
-      }
+# the load enable of a flop that takes data when it is set and holds otherwise: the nearest net of its
+# next-state logic that, forced high, passes data and, forced low, holds, with its polarity
+proc load_enable {flop data} {
+  set next [[$flop findITerm D] getNet]
+  set hold [[$flop findITerm Q] getNet]
+  foreach net [lrange [cone $next] 1 end] {
+    if {[lsearch -exact [lmap item [cone $net] {$item getName}] [$hold getName]] >= 0} continue
+    if {[lsearch -exact [lmap item [cone $net] {$item getName}] [$data getName]] >= 0} continue
+    set words {}
+    foreach level {0 1} {
+      array unset ::values
+      array unset ::forced
+      set ::forced([$net getName]) [expr {$level ? $::mask : 0}]
+      lappend words [value $next]
+    }
+    array unset ::forced
+    array unset ::values
+    lassign $words low high
+    if {$high == [value $data] && $low == [value $hold]} {
+      return [list $net 1]
+    }
+    if {$low == [value $data] && $high == [value $hold]} {
+      return [list $net 0]
     }
   }
-  set ::affected_net($key) $result
-  return $result
+  utl::error FLW 972 "no load enable found in front of [$flop getName]"
 }
 
-proc inside {name patterns} {
-  set found 0
-  foreach pattern $patterns {
-    if {[string index $pattern 0] eq "!"} {
-      if {[string match [string range $pattern 1 end] $name]} {
-        return 0
-      }
-    } elseif {[string match $pattern $name]} {
-      set found 1
-    }
-  }
-  return $found
-}
-
-# base registers by name, and base nets of the changed modules by function
-set modules $::env(ECO_MODULES)
-set scope $::env(ECO_SCOPE)
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[is_register $master] && ![$master isBlock]} {
-    set base_register([register_name [$inst getName]]) $inst
-  }
-}
-set new_registers {}
-foreach inst [$eco_block getInsts] {
-  set master [$inst getMaster]
-  set name [register_name [$inst getName]]
-  if {[is_register $master] && ![$master isBlock] && ![info exists base_register($name)] && [inside $name $scope]} {
-    lappend new_registers $inst
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set new_leaf(reg:[register_name [$inst getName]]/[[$iterm getMTerm] getName]) 1
-      }
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {![inside [$inst getName] $modules]} continue
-  set type [cell_type [$inst getMaster]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-    set word [value base $net]
-    if {[constant $word]} continue
-    # a repeater's output is a copy, so only the first net of a function is its root
-    if {[is_repeater $type]} {
-      lappend copies($word) $net
-    } else {
-      lappend roots($word) $net
-    }
-  }
-}
-utl::info FLW 971 "[array size roots] base functions in $modules after [expr {[clock seconds] - $start}] s"
-
-# register pins whose function differs between the base and the eco netlist
-set changed_pins {}
-set matched 0
-set frozen_differs 0
-set explained [open $out/eco_cones.txt w]
-foreach inst [$eco_block getInsts] {
-  set master [$inst getMaster]
-  if {![is_register $master] || [$master isBlock]} continue
-  set name [register_name [$inst getName]]
-  if {![inside $name $scope] || ![info exists base_register($name)]} continue
-  set old $base_register($name)
-  set differs 0
-  foreach iterm [data_inputs $inst] {
-    set pin [[$iterm getMTerm] getName]
-    set base_word [value base [[$old findITerm $pin] getNet]]
-    if {[value eco0 [$iterm getNet]] != $base_word} {
-      puts $explained "frozen part differs: $name/$pin"
-      incr frozen_differs
-    }
-    if {[value eco1 [$iterm getNet]] != $base_word || [affected [$iterm getNet]]} {
-      lappend changed_pins [list $old $pin [$iterm getNet]]
-      puts $explained "changed: $name/$pin"
-      set differs 1
-    }
-  }
-  if {!$differs} {
-    incr matched
-  }
-}
-close $explained
-utl::info FLW 973 "$matched registers match, [llength $changed_pins] register pins differ, [llength $new_registers] registers are new, $frozen_differs pins differ with the new flops at 0"
-if {$frozen_differs} {
-  utl::error FLW 981 "with its new flops at 0 the eco netlist differs from the base on $frozen_differs register pins (see $out/eco_cones.txt)"
-}
-
-# the nearest of several base nets, by the location of its driver
-proc nearest {nets x y} {
-  set best [lindex $nets 0]
-  set distance -1
-  foreach net $nets {
+# the same clock after the tree's buffers
+proc clock_root {net} {
+  while 1 {
     set source [driver $net]
-    if {$source eq "NULL"} continue
-    lassign [[$source getInst] getLocation] nx ny
-    set d [expr {abs($nx - $x) + abs($ny - $y)}]
-    if {$distance < 0 || $d < $distance} {
-      set distance $d
-      set best $net
+    if {$source eq "NULL"} {
+      return $net
     }
+    set type [[[$source getInst] getMaster] getName]
+    if {![regexp {__(clkbuf|buf)_\d+$} $type]} {
+      return $net
+    }
+    set net [[[$source getInst] findITerm A] getNet]
   }
-  return $best
 }
 
-proc unique_name {kind name} {
-  set candidate $name
-  set index 1
-  while {($kind eq "inst" && [$::block findInst $candidate] ne "NULL") || ($kind eq "net" && [$::block findNet $candidate] ne "NULL")} {
-    set candidate ${name}_$index
-    incr index
-  }
-  return $candidate
-}
+expr {srand(7)}
 
-proc prefix_of {name} {
-  set cut [string last / $name]
-  return [expr {$cut < 0 ? "" : [string range $name 0 $cut]}]
-}
-
-
-proc base_match {word} {
-  if {[constant $word]} {
-    return {}
+# stage 1 of the pivot unit, from the floored pivot's values in the eco rtl
+set pivot $::env(ECO_PIVOT)
+set solver [file dirname $pivot]
+set constants {}
+set handle [open $::env(ECO_FLOOR_VALUES)]
+while {[gets $handle line] >= 0} {
+  lassign $line kind name names width bits
+  if {$kind ne "constant"} {
+    say "unchanged $name"
+    continue
   }
-  if {[info exists ::roots($word)]} {
-    return $::roots($word)
-  }
-  if {[info exists ::copies($word)]} {
-    return $::copies($word)
-  }
-  return {}
-}
-
-# a base net for an eco net: the base's own net where the function is unchanged, otherwise a copy of the eco
-# netlist's cell
-proc materialize {net x y} {
-  set key [$net getName]
-  if {[info exists ::built($key)]} {
-    return $::built($key)
-  }
-  set source [driver $net]
-  if {![affected $net]} {
-    set nets [base_match [value eco1 $net]]
-    if {[llength $nets]} {
-      return [nearest $nets $x $y]
+  for {set index 0} {$index < $width} {incr index} {
+    set value [string index $bits end-$index]
+    set flop NULL
+    foreach alias $names {
+      set flop [register $pivot/[bit_name $alias $width $index] 0]
+      if {$flop ne "NULL"} break
     }
-    # outside the changed modules a cell is found by its name, if its output has the same function
-    if {$source ne "NULL"} {
-      set twin [$::block findInst [[$source getInst] getName]]
-      if {$twin ne "NULL" && [$twin findITerm [[$source getMTerm] getName]] ne "NULL"} {
-        set candidate [[$twin findITerm [[$source getMTerm] getName]] getNet]
-        if {$candidate ne "NULL" && [value base $candidate] == [value eco1 $net]} {
-          return $candidate
-        }
-      }
+    if {$flop eq "NULL"} {
+      say "absent [bit_name $name $width $index], merged or constant in the base"
+      continue
     }
+    lappend constants $flop $value
   }
-  if {$source eq "NULL"} {
-    set ::built($key) [[$::block findBTerm [[lindex [$net getBTerms] 0] getName]] getNet]
-    return $::built($key)
-  }
-  set inst [$source getInst]
-  set master [$inst getMaster]
-  if {[is_register $master]} {
-    set name [register_name [$inst getName]]
-    if {[info exists ::base_register($name)]} {
-      set ::built($key) [[$::base_register($name) findITerm [[$source getMTerm] getName]] getNet]
-    } elseif {[inside $name $::scope]} {
-      create_register $inst
-    } else {
-      utl::error FLW 985 "the patch needs register $name, which the base lacks and ECO_SCOPE does not name"
-    }
-    return $::built($key)
-  }
-  set prefix [prefix_of [$inst getName]]
-  set cell [odb::dbInst_create $::block [$::db findMaster [$master getName]] [unique_name inst ${prefix}eco[string map {/ _} [file tail [$inst getName]]]]]
-  lappend ::added $cell
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set output [odb::dbNet_create $::block [unique_name net ${prefix}eco_net[llength $::added]_[[$iterm getMTerm] getName]]]
-    [$cell findITerm [[$iterm getMTerm] getName]] connect $output
-    set ::built([[$iterm getNet] getName]) $output
-  }
-  foreach iterm [data_inputs $inst] {
-    if {[$iterm getNet] ne "NULL"} {
-      [$cell findITerm [[$iterm getMTerm] getName]] connect [materialize [$iterm getNet] $x $y]
-    }
-  }
-  return $::built($key)
 }
-
-# a new flop is the scan twin of the eco netlist's cell; its clock and scan pins are joined after placement
-proc create_register {inst} {
-  set master [$::db findMaster [regsub {__} [[$inst getMaster] getName] {__s}]]
-  if {$master eq "NULL"} {
-    utl::error FLW 974 "no scan twin for [[$inst getMaster] getName]"
-  }
-  set flop [odb::dbInst_create $::block $master [unique_name inst [$inst getName]]]
-  lappend ::added $flop
-  lappend ::flops [list $flop $inst]
-  set q [[$inst findITerm Q] getNet]
-  set net [odb::dbNet_create $::block [unique_name net [$q getName]]]
-  [$flop findITerm Q] connect $net
-  set ::built([$q getName]) $net
-  set ::base_register([register_name [$inst getName]]) $flop
-  lappend ::pending $flop $inst
+close $handle
+if {![llength $constants]} {
+  utl::error FLW 973 "no stage 1 register of $pivot found"
 }
 
 # global routing follows every edit from here on
@@ -392,138 +264,95 @@ source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 
-set added {}
+# CTRL.PIVOT_FLOOR_EN: the solve enable's flop and next-state logic with write data bit 1
+set registers $::env(ECO_REGISTERS)
+set solve_en [register $registers/ctrl_solve_en]
+set write_data $::env(ECO_WRITE_DATA)
+set floor_en [add_net $registers/ctrl_pivot_floor_en]
+lassign [load_enable $solve_en [q_net $write_data\\\[0\\\]]] write_ctrl polarity
+say "write_ctrl [$write_ctrl getName] active [expr {$polarity ? "high" : "low"}]"
+set mux_inputs [expr {$polarity ? [list A0 $floor_en A1 [q_net $write_data\\\[1\\\]]] : [list A0 [q_net $write_data\\\[1\\\]] A1 $floor_en]}]
+set next [gate mux2_1 $registers/eco_floor_en_next [concat $mux_inputs [list S $write_ctrl]]]
+# each new flop is named like its twin, after its register and the flop type that yosys gives it
+proc flop_name {name twin} {
+  regexp {\$_\w+_$} [$twin getName] suffix
+  return $name$suffix
+}
+
+set floor_flop [add_cell [regsub {^sky130_fd_sc_hd__} [[$solve_en getMaster] getName] {}] [flop_name $registers/ctrl_pivot_floor_en $solve_en] \
+  [list D $next Q $floor_en RESET_B [[$solve_en findITerm RESET_B] getNet]]]
+
+# floor_en_copy: a bin register's flop and load enable, slot_start
+# bin is named after the output port that it drives
+set slot_twin NULL
+foreach name $::env(ECO_SLOT_TWIN) {
+  set slot_twin [register [bit_name $name 6 0] 0]
+  if {$slot_twin ne "NULL"} break
+}
+if {$slot_twin eq "NULL"} {
+  utl::error FLW 974 "none of $::env(ECO_SLOT_TWIN) is in the base"
+}
+lassign [load_enable $slot_twin [q_net [bit_name $::env(ECO_SLOT_DATA) 6 0]]] slot_start polarity
+say "slot_start [$slot_start getName] active [expr {$polarity ? "high" : "low"}], from [$slot_twin getName]"
+set copy [add_net $solver/floor_en_copy]
+set mux_inputs [expr {$polarity ? [list A0 $copy A1 $floor_en] : [list A0 $floor_en A1 $copy]}]
+set next [gate mux2_1 $solver/eco_floor_copy_next [concat $mux_inputs [list S $slot_start]]]
+set copy_flop [add_cell [regsub {^sky130_fd_sc_hd__} [[$slot_twin getMaster] getName] {}] [flop_name $solver/floor_en_copy $slot_twin] \
+  [list D $next Q $copy RESET_B [[$slot_twin findITerm RESET_B] getNet]]]
+
+# read back: bit 1 of the response at the CTRL address
+set address [lmap index {0 1 2 3 4 5 6 7 8 9} {q_net $::env(ECO_ADDRESS)\\\[$index\\\]}]
+set high [gate nor4_1 $registers/eco_ctrl_addr_high [list A [lindex $address 9] B [lindex $address 8] C [lindex $address 7] D [lindex $address 6]]]
+set middle [gate nor4_1 $registers/eco_ctrl_addr_mid [list A [lindex $address 5] B [lindex $address 4] C [lindex $address 3] D [lindex $address 2]]]
+set ctrl_read [gate and4b_1 $registers/eco_ctrl_addr [list A_N [lindex $address 1] B [lindex $address 0] C $high D $middle]]
+set response [register $registers/resp_rdata\\\[1\\\]]
+set old [[$response findITerm D] getNet]
+set next [gate a21o_1 $registers/eco_resp_floor [list A1 $ctrl_read A2 $floor_en B1 $old]]
+reconnect [$response findITerm D] $next
+
+# floor_hit = floor_en_copy & ~s5_tag[3] & (s5_pivot[19] | s5_zeros > 12)
+set zeros [lmap index {0 1 2 3 4} {q_net $solver/rec_s5_zeros\\\[$index\\\]}]
+set low [gate or2_1 $pivot/eco_zeros_low [list A [lindex $zeros 0] B [lindex $zeros 1]]]
+set above [gate a31o_1 $pivot/eco_zeros_above [list A1 [lindex $zeros 3] A2 [lindex $zeros 2] A3 $low B1 [lindex $zeros 4]]]
+set small [gate or2_1 $pivot/eco_pivot_small [list A $above B [q_net $solver/rec_s5_pivot\\\[19\\\]]]]
+set floor_hit [gate and3b_1 $pivot/eco_floor_hit [list A_N [q_net $solver/rec_s5_tag\\\[3\\\]] B $copy C $small]]
+
+# a two-input gate in front of each stage 1 flop, its floor_hit from one of a few buffers by location
+set group_size $::env(ECO_FANOUT)
 set flops {}
-set pending {}
-set swept {}
-set touched {}
-foreach inst $new_registers {
-  create_register $inst
+foreach {flop value} $constants {
+  lappend flops [list $flop $value [lindex [$flop getLocation] 0] [lindex [$flop getLocation] 1]]
 }
-foreach change $changed_pins {
-  lassign $change old pin net
-  lassign [$old getLocation] x y
-  set iterm [$old findITerm $pin]
-  set previous [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [materialize $net $x $y]
-  lappend swept [$previous getName]
-}
-while {[llength $pending]} {
-  set pending [lassign $pending flop inst]
-  lassign [$flop getLocation] x y
-  foreach iterm [data_inputs $inst] {
-    if {[$iterm getNet] ne "NULL"} {
-      [$flop findITerm [[$iterm getMTerm] getName]] connect [materialize [$iterm getNet] $x $y]
+set flops [lsort -integer -index 2 $flops]
+set buffers {}
+for {set first 0} {$first < [llength $flops]} {incr first $group_size} {
+  set group [lrange $flops $first [expr {$first + $group_size - 1}]]
+  set buffered [gate buf_2 $pivot/eco_floor_hit_buffer [list A $floor_hit]]
+  lappend buffers [lindex $::added end]
+  foreach item $group {
+    lassign $item flop value
+    set pin [$flop findITerm D]
+    set old [$pin getNet]
+    set name $pivot/eco_floor_[regsub {\$_\w+_$} [file tail [$flop getName]] {}]
+    set name [string map {\\ {} [ _ ] {}} $name]
+    if {$value} {
+      set next [gate or2_1 $name [list A $old B $buffered]]
+    } else {
+      set next [gate and2b_1 $name [list A_N $buffered B $old]]
     }
+    reconnect $pin $next
   }
 }
+say "[expr {[llength $constants] / 2}] stage 1 flops gated, floor_hit through [llength $buffers] buffers"
 
-# the patched base must give every register of ECO_SCOPE the eco netlist's function on the same words, and the
-# other registers of the changed modules their own
-proc check_patch {mode} {
-  set wrong {}
-  foreach inst [$::eco_block getInsts] {
-    set master [$inst getMaster]
-    if {![is_register $master] || [$master isBlock]} continue
-    set name [register_name [$inst getName]]
-    if {![inside [$inst getName] $::modules] || ![info exists ::base_register($name)]} continue
-    set flop $::base_register($name)
-    if {![inside $name $::scope]} {
-      foreach iterm [data_inputs $flop] {
-        if {[value $mode [$iterm getNet]] != [value base [$iterm getNet]]} {
-          lappend wrong [list $flop [[$iterm getMTerm] getName] NULL]
-        }
-      }
-      continue
-    }
-    foreach iterm [data_inputs $inst] {
-      set pin [[$iterm getMTerm] getName]
-      if {[$flop findITerm $pin] eq "NULL"} {
-        lappend wrong [list $flop $pin NULL]
-      } elseif {[value $mode [[$flop findITerm $pin] getNet]] != [value eco1 [$iterm getNet]]} {
-        lappend wrong [list $flop $pin [$iterm getNet]]
-      }
-    }
-  }
-  return $wrong
-}
-
-set wrong [check_patch patched]
-if {[llength $wrong]} {
-  utl::error FLW 983 "[llength $wrong] register pins of the patched base differ from the eco netlist: [lrange [lmap item $wrong {[lindex $item 0] getName}] 0 9]"
-}
-utl::info FLW 984 "[llength $changed_pins] register pins joined to new cones, the patched base matches the eco netlist on every register of $modules"
-
-# cells left without loads
-proc has_loads {net} {
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc drop_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[is_diode [$iterm getInst]]} {
-      lappend ::removed [[$iterm getInst] getName]
-      odb::dbInst_destroy [$iterm getInst]
-    }
-  }
-  odb::dbNet_destroy $net
-}
-
-# by name, since a net can be reached again after an earlier branch destroyed it
-proc sweep {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial] || [has_loads $net]} return
-  set source [driver $net]
-  if {$source eq "NULL"} {
-    drop_net $net
-    return
-  }
-  set inst [$source getInst]
-  if {[is_register [$inst getMaster]]} return
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_loads [$iterm getNet]]} return
-  }
-  set inputs {}
-  foreach iterm [data_inputs $inst] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend inputs [[$iterm getNet] getName]
-    }
-  }
-  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
-  lappend ::removed [$inst getName]
-  odb::dbInst_destroy $inst
-  foreach output $outputs {
-    drop_net $output
-  }
-  foreach input [lsort -unique $inputs] {
-    lappend ::touched $input
-    sweep $input
-  }
-}
-
-set removed {}
-foreach name [lsort -unique $swept] {
-  lappend touched $name
-  sweep $name
-}
-
-# new cells at the centre of what they connect to, nets of more than 30 pins left out
+# new cells at the centre of the placed cells on their nets, nets of more than 30 pins left out
 proc place_near {inst} {
   set sum_x 0
   set sum_y 0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SCD SCE RESET_B}} continue
     set pins [$net getITerms]
     if {[llength $pins] > 30} continue
     foreach other $pins {
@@ -542,6 +371,7 @@ proc place_near {inst} {
   $inst setPlacementStatus PLACED
   return 1
 }
+
 set unplaced $added
 for {set round 0} {$round < 20 && [llength $unplaced]} {incr round} {
   set unplaced [lmap inst $unplaced {expr {[place_near $inst] ? [continue] : $inst}}]
@@ -560,51 +390,41 @@ proc scan_successor {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [[$iterm getMTerm] getName]
-    set type [cell_type [[$iterm getInst] getMaster]]
-    if {$pin eq "SCD" || ($pin eq "D" && [string match dlx* $type])} {
+    if {$pin eq "SCD" || ($pin eq "D" && [string match *__dlx* [[[$iterm getInst] getMaster] getName]])} {
       return [list iterm $iterm]
     }
   }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![is_repeater [cell_type [[$iterm getInst] getMaster]]]} continue
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set found [scan_successor [$output getNet]]
-        if {[llength $found]} {
-          return $found
-        }
-      }
+    if {![$iterm isInputSignal] || ![regexp {__(clkbuf|buf)_\d+$} [[[$iterm getInst] getMaster] getName]]} continue
+    set found [scan_successor [[output [$iterm getInst]] getNet]]
+    if {[llength $found]} {
+      return $found
     }
   }
   return {}
 }
 
-# each new flop takes the clock leaf of the nearest flop on its eco clock net, and follows that flop on its chain
-set report [open $out/eco_pivot_floor.txt w]
-foreach pair $flops {
-  lassign $pair flop inst
+# each new flop takes the leaf of the nearest scan flop on its twin's clock and follows it in its chain.
+# A synchronizer's first stage is never taken, so that its second stage still follows it.
+foreach {flop twin} [list $floor_flop $solve_en $copy_flop $slot_twin] {
+  set root [clock_root [[$twin findITerm CLK] getNet]]
   lassign [$flop getLocation] x y
   set neighbour NULL
   set distance -1
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    set name [register_name [[$iterm getInst] getName]]
-    if {![info exists base_register($name)]} continue
-    set candidate $base_register($name)
-    if {$candidate in [lmap item $flops {lindex $item 0}] || [$candidate findITerm SCD] eq "NULL"} continue
-    # a synchronizer's first stage keeps its second stage as scan successor
-    set successor [scan_successor [[$candidate findITerm Q] getNet]]
-    if {![llength $successor] || [string match *sync_stage1* [$candidate getName]]} continue
-    if {[lindex $successor 0] eq "iterm" && [[[lindex $successor 1] getInst] findITerm D] ne "NULL"
-        && [[[[lindex $successor 1] getInst] findITerm D] getNet] eq [[$candidate findITerm Q] getNet]} continue
-    lassign [$candidate getLocation] cx cy
+  foreach candidate [array names register] {
+    set inst $register($candidate)
+    if {$inst in [list $floor_flop $copy_flop] || [$inst findITerm SCD] eq "NULL" || [string match *sync_stage1* [$inst getName]]} continue
+    lassign [$inst getLocation] cx cy
     set d [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance < 0 || $d < $distance} {
-      set distance $d
-      set neighbour $candidate
-    }
+    if {$distance >= 0 && $d >= $distance} continue
+    if {[clock_root [[$inst findITerm CLK] getNet]] ne $root} continue
+    set successor [scan_successor [[$inst findITerm Q] getNet]]
+    if {![llength $successor]} continue
+    set distance $d
+    set neighbour $inst
   }
   if {$neighbour eq "NULL"} {
-    utl::error FLW 976 "no scan flop of the base shares the clock of [$inst getName]"
+    utl::error FLW 976 "no scan flop on the clock of [$twin getName]"
   }
   set leaf [[$neighbour findITerm CLK] getNet]
   [$flop findITerm CLK] connect $leaf
@@ -615,14 +435,13 @@ foreach pair $flops {
   $successor disconnect
   $successor connect [[$flop findITerm Q] getNet]
   [$flop findITerm SCD] connect $neighbour_q
-  lappend touched [$leaf getName] [[[$neighbour findITerm SCE] getNet] getName] [$neighbour_q getName]
-  if {$old ne $neighbour_q} {
-    lappend touched [$old getName]
-    sweep [$old getName]
-  }
+  lappend touched [$old getName]
   set next [expr {$kind eq "bterm" ? [$successor getName] : [[$successor getInst] getName]}]
-  puts $report "flop [$flop getName] [[$flop getMaster] getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um, clock leaf [$leaf getName], scan after [$neighbour getName] before $next"
+  say "flop [$flop getName] [[$flop getMaster] getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um, clock leaf [$leaf getName], scan after [$neighbour getName] before $next"
 }
+
+# the eco netlist, before placement
+write_verilog -remove_cells [find_physical_only_masters] $::env(ECO_NETLIST_OUT)
 
 # only the new cells move: the rest is locked around legalization and keeps its own status after it
 set status {}
@@ -660,27 +479,32 @@ foreach name [lsort -unique $touched] {
   }
   incr rerouted
 }
-utl::info FLW 977 "[llength $added] cells added ([llength $flops] flops), [llength $removed] removed, $rerouted nets to route again"
-puts $report "added [llength $added] removed [llength $removed] rerouted $rerouted"
+say "added [llength $added] rerouted $rerouted"
 foreach inst $added {
   lassign [$inst getLocation] x y
-  puts $report "add [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+  say "add [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
 }
-foreach name $removed {
-  puts $report "remove $name"
-}
-close $report
+say "edit and placement [expr {[clock seconds] - $start}] s"
+flush $report
 if {!$::env(ECO_ROUTE)} {
   write_db $out/eco_placed.odb
+  close $report
   utl::info FLW 980 "ECO_ROUTE=0: stopped before the route, placed database in $out/eco_placed.odb"
   exit
 }
+
 global_route -end_incremental
+say "global route [expr {[clock seconds] - $start}] s"
+flush $report
 
 set route_args [list -output_drc $out/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
+say "detailed route [expr {[clock seconds] - $start}] s"
+flush $report
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {incr round} {
   detailed_route {*}$route_args
+  say "antenna round [expr {$round + 1}] [expr {[clock seconds] - $start}] s"
+  flush $report
 }
 check_antennas -report_file $out/eco_antennas.log
 if {![design_is_routed]} {
@@ -691,4 +515,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-utl::info FLW 979 "eco layout in [expr {[clock seconds] - $start}] s"
+say "eco layout [expr {[clock seconds] - $start}] s"
+close $report
