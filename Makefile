@@ -422,7 +422,7 @@ EQUIV_TOP ?= seatbf
 EQUIV_HELD ?= u_bf_regs.ctrl_pivot_floor_en u_chol_solve.floor_en_copy
 EQUIV_TIMEOUT ?= 3600
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-EQUIV_RUN = EQUIV_TOP=$(EQUIV_TOP) EQUIV_MODE=$(EQUIV_MODE) EQUIV_HELD='$(EQUIV_HELD)' \
+EQUIV_RUN = EQUIV_DIR=$(ECO) EQUIV_TOP=$(EQUIV_TOP) EQUIV_MODE=$(EQUIV_MODE) EQUIV_HELD='$(EQUIV_HELD)' \
   EQUIV_CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib \
   EQUIV_SRAM_LIBS='$(foreach cell,$(SRAM_CELLS),$(SRAM_KIT)/lib/$(cell)_TT_1p8V_25C.lib)'
 .PHONY: eco-equiv
@@ -431,7 +431,7 @@ eco-equiv: $(if $(EQUIV_ECO_NETLIST),,eco-rtl)
 	$(EQUIV_RUN) EQUIV_GOLD='$(or $(EQUIV_BASE_NETLIST),$(RTL_FILES))' EQUIV_GOLD_NETLIST=$(if $(EQUIV_BASE_NETLIST),1,0) \
 	  EQUIV_GATE='$(or $(EQUIV_ECO_NETLIST),$(ECO_RTL_FILES))' EQUIV_GATE_NETLIST=$(if $(EQUIV_ECO_NETLIST),1,0) \
 	  timeout $(EQUIV_TIMEOUT) yosys -q -c scripts/eco_equiv.tcl -l $(ECO)/equiv_$(EQUIV_MODE).log
-	@grep -E "Found [0-9]+ \\\$$equiv cells|Of those cells" $(ECO)/equiv_$(EQUIV_MODE).log | tail -2
+	@grep -E "Found [0-9]+ \\\$$equiv cells|Of those cells|^ABC cec" $(ECO)/equiv_$(EQUIV_MODE).log | tail -2
 	@echo "eco-equiv: $(EQUIV_MODE) mode proved"
 
 # the same proof must fail on an eco whose floor ignores its enable
@@ -442,12 +442,26 @@ eco-equiv-fault: eco-rtl
 	mkdir -p $(EQUIV_FAULT)
 	cp -r $(ECO)/rtl $(EQUIV_FAULT)/rtl
 	patch -d $(EQUIV_FAULT) -p1 --fuzz=0 --batch < eco/floor_always.patch
-	! $(EQUIV_RUN) EQUIV_HOLD=1 EQUIV_GOLD='$(RTL_FILES)' EQUIV_GOLD_NETLIST=0 \
+	! $(EQUIV_RUN) EQUIV_GOLD='$(RTL_FILES)' EQUIV_GOLD_NETLIST=0 \
 	  EQUIV_GATE='$(subst $(ECO)/rtl/,$(EQUIV_FAULT)/rtl/,$(ECO_RTL_FILES))' EQUIV_GATE_NETLIST=0 \
 	  timeout $(EQUIV_TIMEOUT) yosys -q -c scripts/eco_equiv.tcl -l $(EQUIV_FAULT)/equiv.log > $(EQUIV_FAULT)/yosys.out 2>&1
 	grep -m3 -E "Unproven \\\$$equiv .*u_pivot" $(EQUIV_FAULT)/equiv.log
 	grep -E "^ERROR: Found [0-9]+ unproven" $(EQUIV_FAULT)/equiv.log
 	@echo "eco-equiv-fault: the floor without its enable was not proved equivalent"
+
+# the netlist proof must fail on an eco netlist whose floor_hit ignores floor_en_copy
+EQUIV_NETLIST_FAULT = $(ECO)/equiv_netlist_fault
+.PHONY: eco-equiv-netlist-fault
+eco-equiv-netlist-fault:
+	rm -rf $(EQUIV_NETLIST_FAULT)
+	mkdir -p $(EQUIV_NETLIST_FAULT)
+	sed 's|^\( *\.B(\)\\u_chol_solve/floor_en_copy )|\11'"'"'b1)|' $(or $(EQUIV_ECO_NETLIST),$(ECO_NETLIST)) > $(EQUIV_NETLIST_FAULT)/eco.v
+	test "$$(diff $(or $(EQUIV_ECO_NETLIST),$(ECO_NETLIST)) $(EQUIV_NETLIST_FAULT)/eco.v | grep -c '^>')" = 1
+	! $(EQUIV_RUN) EQUIV_DIR=$(EQUIV_NETLIST_FAULT) EQUIV_GOLD='$(or $(EQUIV_BASE_NETLIST),$(RESULTS)/6_final.v)' EQUIV_GOLD_NETLIST=1 \
+	  EQUIV_GATE='$(EQUIV_NETLIST_FAULT)/eco.v' EQUIV_GATE_NETLIST=1 \
+	  timeout $(EQUIV_TIMEOUT) yosys -q -c scripts/eco_equiv.tcl -l $(EQUIV_NETLIST_FAULT)/equiv.log > $(EQUIV_NETLIST_FAULT)/yosys.out 2>&1
+	grep -E "^Verification failed for at least [0-9]+ outputs" $(EQUIV_NETLIST_FAULT)/equiv_func_cec.log
+	@echo "eco-equiv-netlist-fault: the floor without its enable was not proved equivalent"
 
 # stage 1 of the pivot unit after a floored pivot, from the eco rtl
 ECO_FLOOR_VALUES = $(ECO)/floor_values.txt

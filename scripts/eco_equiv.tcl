@@ -47,6 +47,9 @@ proc load {name sources netlist hold} {
   # the eco's enable and its copy: held at 0, or in shift mode a netlist's flop passes its scan input on
   if {$hold} {
     foreach net $held {
+      if {$netlist} {
+        set net [string map {. /} $net]
+      }
       if {[llength [tee -q -s result.string select -list w:$net]] != 1} {
         error "$name: no single net $net to hold"
       }
@@ -100,14 +103,32 @@ proc load {name sources netlist hold} {
 load gold $::env(EQUIV_GOLD) $::env(EQUIV_GOLD_NETLIST) 0
 load gate $::env(EQUIV_GATE) $::env(EQUIV_GATE_NETLIST) 1
 
-design -reset
-design -copy-from gold -as gold gold
-design -copy-from gate -as gate gate
+# two netlists: every register output is cut by its name on both sides, and ABC compares the next-state logic
+# as one combinational miter, because the per-point proof below takes seconds for each gate-level point
+if {$::env(EQUIV_GOLD_NETLIST) && $::env(EQUIV_GATE_NETLIST)} {
+  set stem $::env(EQUIV_DIR)/equiv_$mode
+  foreach name {gold gate} {
+    design -load $name
+    write_blif -gates ${stem}_$name.blif
+  }
+  set result [exec yosys-abc -c "cec ${stem}_gold.blif ${stem}_gate.blif" 2>@1]
+  set handle [open ${stem}_cec.log w]
+  puts $handle $result
+  close $handle
+  if {![regexp {Networks are equivalent} $result]} {
+    error "ABC found the netlists different or could not compare them, see ${stem}_cec.log"
+  }
+  log "ABC cec: every register's next state and every output are equal"
+} else {
+  design -reset
+  design -copy-from gold -as gold gold
+  design -copy-from gate -as gate gate
 
-# registers and ports paired by name, then proved one register stage at a time
-equiv_make gold gate equiv
-hierarchy -top equiv
-equiv_struct
-equiv_simple -seq 1
-equiv_induct
-equiv_status -assert
+  # registers and ports paired by name, then proved one register stage at a time
+  equiv_make gold gate equiv
+  hierarchy -top equiv
+  equiv_struct
+  equiv_simple -seq 1
+  equiv_induct
+  equiv_status -assert
+}
