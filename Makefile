@@ -292,6 +292,11 @@ pin-check-fault:
 signoff: $(RESULTS)/6_final.gds
 	scripts/signoff.sh
 
+# the eco revision on the base's final database, with its own configuration and checks
+.PHONY: signoff-eco
+signoff-eco: $(RESULTS)/6_final.gds
+	scripts/signoff_eco.sh
+
 print-results:
 	@echo $(RESULTS)
 

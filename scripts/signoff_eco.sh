@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+prefix=signoff-eco
+log_dir=build/signoff_eco_run
+source scripts/steps.sh
+results=$(make -s print-results)
+eco_results=${results%/base}/eco
+
+# every later check reads the eco layout
+step eco-layout make eco-layout
+if [ "$failed" -ne 0 ]; then
+  echo "signoff-eco: $passed passed, $failed failed"
+  exit 1
+fi
+
+sign_off() {
+  signoff run signoff/seatbf_eco.toml -j "${SIGNOFF_CORES:-8}" | tee "$log_dir/signoff.out"
+  grep -Eq '^SIGNOFF (PASS|OPEN)' "$log_dir/signoff.out"
+}
+
+# the sign-off command takes longest, so the project's own checks run beside it on one thread
+step signoff sign_off > "$log_dir/signoff.step" 2>&1 &
+command_pid=$!
+
+step eco-count make eco-count
+step eco-equiv make eco-equiv EQUIV_BASE_NETLIST="$results/6_final.v" EQUIV_ECO_NETLIST="$eco_results/6_final.v"
+step scan-shift make scan-shift SCAN_ODB="$eco_results/6_final.odb" VERIF=build/verif_eco VERIF_THREADS=1
+
+wait $command_pid
+command_status=$?
+cat "$log_dir/signoff.step"
+if [ "$command_status" -eq 0 ] && grep -q "^signoff-eco: signoff passed" "$log_dir/signoff.step"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+
+echo "signoff-eco: $SECONDS s in all"
+echo "signoff-eco: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,94 @@
+include = "signoff/seatbf_eco.limits.toml"
+design = "eco/design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/sky130hd/seatbf/eco/6_0_eco.v"
+odb = "build/flow/results/sky130hd/seatbf/eco/6_final.odb"
+gds = "build/flow/results/sky130hd/seatbf/eco/6_final.gds"
+
+[frozen]
+start = "build/flow/results/sky130hd/seatbf/base/6_final.odb"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["via4", "met5"]
+except = ["u_bf_regs/ctrl_pivot_floor_en*", "u_chol_solve/floor_en_copy*", "FILLER_*"]
+reason = "the two flops of the pivot floor are new sinks on existing clock leaves, and the fill is taken out before the incremental route and placed again after it. Only the power grid lies on via4 and met5."
+
+[[mode]]
+name = "func"
+sdc = ["constraints/seatbf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/seatbf_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_*/u_macro/addr0*", "u_*/u_macro/din0*", "u_*/u_macro/wmask0*", "u_*/u_macro/csb0", "u_*/u_macro/web0", "u_*/u_macro/addr1*", "u_*/u_macro/csb1"]
+reason = "the kit's 0.04 ns input slew limit on the SRAM pins is met by no cell of the library"
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "snap_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "beam_*"
+modes = ["shift"]
+output_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "map_*"
+modes = ["shift"]
+output_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the raw resets bypass the synchronizers and are held inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_cdc.req_toggle", "u_apb_cdc.ack_toggle", "u_mem_init.core_ready", "u_apb_rst_sync*"]
+reason = "request and acknowledge toggles, core ready and the APB reset, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_addr", "u_apb_slave.req_wdata", "u_apb_slave.req_write", "u_bf_regs.resp_rdata", "u_bf_regs.resp_err"]
+reason = "held in the sending domain while its toggle crosses, and read only after the toggle is seen"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every transfer is a whole word, so the two low address bits are not decoded"
