@@ -475,6 +475,19 @@ eco-values: eco-rtl
 	FLOOR_RTL=$(ECO)/rtl FLOOR_VALUES=$(ECO_FLOOR_VALUES) yosys -q -c scripts/eco_floor_values.tcl -l $(ECO)/floor_values.log
 	@cat $(ECO_FLOOR_VALUES)
 
+# the same proof must fail on an eco rtl whose floored pivot keeps its fraction
+VALUES_FAULT = $(ECO)/values_fault
+.PHONY: eco-values-fault
+eco-values-fault: eco-rtl
+	rm -rf $(VALUES_FAULT)
+	mkdir -p $(VALUES_FAULT)
+	cp -r $(ECO)/rtl $(VALUES_FAULT)/rtl
+	patch -d $(VALUES_FAULT) -p1 --fuzz=0 --batch < eco/floor_fraction.patch
+	! FLOOR_RTL=$(VALUES_FAULT)/rtl FLOOR_VALUES=$(VALUES_FAULT)/floor_values.txt \
+	  yosys -q -c scripts/eco_floor_values.tcl -l $(VALUES_FAULT)/floor_values.log > $(VALUES_FAULT)/yosys.out 2>&1
+	grep -h -E "rec_s1_frac_(one|two|neg) still depends on the pivot after a floored pivot" $(VALUES_FAULT)/yosys.out $(VALUES_FAULT)/floor_values.log
+	@echo "eco-values-fault: the floored pivot with its fraction was refused"
+
 # the pivot floor on the routed base: gates at the stage 1 flops, two scan flops on existing leaves, incremental
 # route, then the final report and GDS of the eco variant
 ECO_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco

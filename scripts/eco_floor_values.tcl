@@ -10,12 +10,20 @@ opt_clean
 async2sync
 yosys cd pivot_unit
 
-# stage 1 after one cycle of a floored pivot, reached by the sign and by the zero count with other inputs
 proc wires {pattern} {
   lsort [lmap name [tee -q -s result.string select -list {*}$pattern] {regsub {^[^/]*/} $name {}}]
 }
 
+# the registers that floor_hit reaches in one cycle, each of which must take one value after any floored pivot
+set reached [wires {w:floor_hit %co*:-$dff[Q] t:$dff %i %co1:+[Q] w:* %i}]
 set registers [wires w:rec_s1_*]
+foreach name $reached {
+  if {$name ni $registers} {
+    error "floor_hit reaches $name, which is not a stage 1 register"
+  }
+}
+
+# stage 1 one cycle after a floored pivot, reached by the sign and by the zero count with other inputs
 set vectors {
   {-set-at 1 s5_pivot 20'h80000 -set-at 1 s5_zeros 5'd0 -set-at 1 s5_tag 4'd0 -set-at 1 s5_valid 1'b0}
   {-set-at 1 s5_pivot 20'h0003f -set-at 1 s5_zeros 5'd14 -set-at 1 s5_tag 4'd7 -set-at 1 s5_valid 1'b1}
@@ -44,9 +52,12 @@ foreach name $registers {
   }
   # the flops keep the name of the register or of a port that it drives
   set names [lsearch -all -inline -not [wires [list w:$name %a]] *.*]
-  if {$seen(0,$name) ne $seen(1,$name)} {
-    puts $handle [list follows $name $names [string length $seen(0,$name)]]
+  if {$name ni $reached} {
+    puts $handle [list unchanged $name $names [string length $seen(0,$name)]]
     continue
+  }
+  if {$seen(0,$name) ne $seen(1,$name)} {
+    error "$name still depends on the pivot after a floored pivot"
   }
 
   # constant for every floored pivot, not only the two above
