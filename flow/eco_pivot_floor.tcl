@@ -102,6 +102,12 @@ proc gate {type name pins} {
   return $net
 }
 
+# each new flop is named like its twin, after its register and the flop type that yosys gives it
+proc flop_name {name twin} {
+  regexp {\$_\w+_$} [$twin getName] suffix
+  return $name$suffix
+}
+
 # a register pin moved to a new net; its old net loses a load
 proc reconnect {iterm net} {
   lappend ::touched [[$iterm getNet] getName]
@@ -264,7 +270,7 @@ source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 
-# CTRL.PIVOT_FLOOR_EN: the solve enable's flop and next-state logic with write data bit 1
+# CTRL.PIVOT_FLOOR_EN: write data bit 1 under the load enable of ctrl_solve_en, on a flop of its type
 set registers $::env(ECO_REGISTERS)
 set solve_en [register $registers/ctrl_solve_en]
 set write_data $::env(ECO_WRITE_DATA)
@@ -273,16 +279,10 @@ lassign [load_enable $solve_en [q_net $write_data\\\[0\\\]]] write_ctrl polarity
 say "write_ctrl [$write_ctrl getName] active [expr {$polarity ? "high" : "low"}]"
 set mux_inputs [expr {$polarity ? [list A0 $floor_en A1 [q_net $write_data\\\[1\\\]]] : [list A0 [q_net $write_data\\\[1\\\]] A1 $floor_en]}]
 set next [gate mux2_1 $registers/eco_floor_en_next [concat $mux_inputs [list S $write_ctrl]]]
-# each new flop is named like its twin, after its register and the flop type that yosys gives it
-proc flop_name {name twin} {
-  regexp {\$_\w+_$} [$twin getName] suffix
-  return $name$suffix
-}
-
 set floor_flop [add_cell [regsub {^sky130_fd_sc_hd__} [[$solve_en getMaster] getName] {}] [flop_name $registers/ctrl_pivot_floor_en $solve_en] \
   [list D $next Q $floor_en RESET_B [[$solve_en findITerm RESET_B] getNet]]]
 
-# floor_en_copy: a bin register's flop and load enable, slot_start
+# floor_en_copy: CTRL.PIVOT_FLOOR_EN under the load enable of bin, slot_start
 # bin is named after the output port that it drives
 set slot_twin NULL
 foreach name $::env(ECO_SLOT_TWIN) {
@@ -493,16 +493,48 @@ if {!$::env(ECO_ROUTE)} {
   exit
 }
 
+# the global route takes its pin positions from the router's access points, as the flow's own stage does.
+# Without them the first run stopped in detailed routing with DRT-1231 on a reset pin of a rerouted net.
+pin_access
 global_route -end_incremental
 say "global route [expr {[clock seconds] - $start}] s"
 flush $report
 
-set route_args [list -output_drc $out/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+# a pin without access point (DRT-1231) stops the router: the nets of its instance lose their wires too,
+# and the router starts again
+proc route_patch {} {
+  set arguments [list -output_drc $::out/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  for {set round 1} {$round <= 3} {incr round} {
+    utl::teeFileBegin $::out/detailed_route.log
+    set failed [catch {detailed_route {*}$arguments} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    set handle [open $::out/detailed_route.log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
+      error $message
+    }
+    set inst [$::block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    say "DRT-1231 on $name in round $round, its nets lose their wires"
+    flush $::report
+  }
+  utl::error FLW 977 "the router stopped on pins without access point three times"
+}
+
+route_patch
 say "detailed route [expr {[clock seconds] - $start}] s"
 flush $report
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {incr round} {
-  detailed_route {*}$route_args
+  route_patch
   say "antenna round [expr {$round + 1}] [expr {[clock seconds] - $start}] s"
   flush $report
 }
