@@ -296,49 +296,100 @@ ECO flow
 ^^^^^^^^
 
 The ECO revision is laid out on the routed base database, which is not rebuilt. ``make
-eco-synth`` synthesizes ``build/eco/rtl`` with the base's Yosys settings into the flow's
-``eco`` variant, and ``make eco-layout`` runs ``flow/eco_pivot_floor.tcl`` on the base's
-routed database (``ECO_BASE_ODB``, ``ECO_BASE_SDC``) with that netlist (``ECO_NETLIST``,
-by default the variant's ``1_synth.odb``).
+eco-layout`` runs ``flow/eco_pivot_floor.tcl`` on the base's final database and SDC
+(``ECO_BASE_ODB``, ``ECO_BASE_SDC``) in the flow's ``eco`` variant. The change is made
+with a few gates at the base's own nets, so no part of the base is synthesized again.
 
-Register and net names are kept by synthesis, but gate names are not, and the
-ECO synthesis maps every changed module afresh. Nets are therefore compared by function.
-Each register, macro output and port takes one random 256-bit word, the same in both
-netlists, and every net is evaluated through the Liberty functions of its cells. The eco
-netlist is evaluated twice, once with its two new flops free and once with them held at 0.
-Held at 0, it must give every register of ``ECO_SCOPE`` the base's word, or the stage
-stops. A register pin whose word differs with the flops free, or whose fan-in contains a
-new flop, is changed. The stage then does the following:
+A floored pivot normalizes to ``0x08000``, so the table index is 64 and the fraction is 0,
+and every stage 1 register of the pivot unit except ``rec_s1_tag`` and ``rec_s1_valid``
+then takes a constant. ``make eco-values`` finds these constants in the ECO RTL with Yosys
+(``scripts/eco_floor_values.tcl``). Its ``sat`` command first evaluates the pivot unit one
+cycle after two floored pivots, one negative and one with 14 leading zeros. Every register
+that ``floor_hit`` reaches within the cycle must read the same after both, and ``sat`` then
+proves that it takes that value after any floored pivot.
 
-#. Each changed pin is joined to a copy of its cone from the eco netlist. A net whose
-   function is unchanged is taken from the base, from the nets of ``ECO_MODULES`` with the
-   same word (the nearest by driver location), or outside them from the cell of the same
-   name. Every other cell is copied with its master.
-#. The patched base is evaluated again. Every register of ``ECO_SCOPE`` must read the eco
-   netlist's word, and every other register of ``ECO_MODULES`` its own.
-#. Cells left without loads are removed, with the antenna diodes on their nets.
-#. New cells are placed at the centre of the placed cells that they connect to, and
-   legalized while every other instance is ``LOCKED``. The others then get their own
-   status back.
-#. Each new flop is the scan twin of its eco cell (``sdfrtp_1``, since both flops have
-   an asynchronous reset). It takes the clock leaf and scan enable of the nearest base
-   flop on the same eco clock net and follows that flop in its chain. A synchronizer's
-   first stage is never taken, so that its second stage still follows it.
-#. The wires of every touched net are removed and routed again (``global_route
-   -end_incremental``, then ``detailed_route`` and up to ``MAX_REPAIR_ANTENNAS_ITER_DRT``
-   rounds of antenna repair). Fill is placed and the result is written as the variant's
-   ``6_1_fill.odb``, from which ``do-6_report`` and ``do-gds`` write ``6_final``.
-   ``ECO_ROUTE=0`` stops before this step and writes the placed database to
-   ``build/flow/eco/eco_placed.odb``.
+========================= ===== ==============================
+register                  bits  after a floored pivot
+========================= ===== ==============================
+``rec_s1_rs_lo``          18    131072 (``RS[64]``)
+``rec_s1_rs_step``        10    1012
+``rec_s1_iv_lo``          19    262144 (``IV[64]``)
+``rec_s1_iv_step``        12    4033
+``rec_s1_frac_one``       5     0
+``rec_s1_frac_two``       5     0
+``rec_s1_frac_neg``       5     0
+``rec_s1_scale``          4     4
+``rec_s1_bad``            1     0
+========================= ===== ==============================
+
+The stage adds the following logic:
+
+================================ ============================================== ===========
+part                             cells                                          count
+================================ ============================================== ===========
+``floor_hit``                    ``or2``, ``a31o``, ``or2``, ``and3b`` on the   4
+                                 Q nets of ``rec_s5_zeros``,
+                                 ``rec_s5_pivot[19]`` and ``rec_s5_tag[3]``
+``floor_hit`` fanout             one ``buf_2`` for every ``ECO_FANOUT`` (16)    5 for 78
+                                 gated flops, grouped by x                      flops
+stage 1                          ``and2b`` in front of the D pin of a flop      1 a flop
+                                 whose constant is 0, ``or2`` where it is 1
+``CTRL.PIVOT_FLOOR_EN``          flop of ``ctrl_solve_en``'s type and reset,    2
+                                 ``mux2`` of ``req_wdata[1]`` on
+                                 ``write_ctrl``
+``floor_en_copy``                flop of ``bin``'s type and reset, ``mux2`` of  2
+                                 ``CTRL.PIVOT_FLOOR_EN`` on ``slot_start``
+read back                        two ``nor4`` and an ``and4b`` decode address   4
+                                 ``0x001`` from ``req_addr``, and an ``a21o``
+                                 adds the enable to the D input of
+                                 ``resp_rdata[1]``
+================================ ============================================== ===========
+
+Registers are found by their RTL name, or by the name of a port that the register drives,
+because synthesis names a flop after such a port (``s2_now_scale`` for ``rec_s1_scale``,
+``s1_bad`` for ``rec_s1_bad``, ``sol_w_bin`` for ``bin``). A stage 1 register bit that the
+base does not have gets no gate. Synthesis merged ``rec_s1_rs_lo[17]`` into
+``rec_s1_iv_lo[18]``, whose constant is also 1. The base has no net of its own for
+``write_ctrl`` or ``slot_start``. Each is taken as the load enable of a base register
+with the same enable (``ctrl_solve_en`` and ``bin[0]``): the nearest net of that
+register's next-state logic that makes the flop take its data when forced high and hold
+when forced low, or the reverse, with random 64-bit words at every flop output and port
+and the kit's Liberty functions. ``make eco-equiv`` then compares the whole patched
+netlist with the base's, both new flops held at 0 (see the verification document).
+
+Each new flop is a scan flop of its twin's type, on its twin's reset net, and is named as
+synthesis would name it. It takes the clock leaf of the nearest scan flop whose clock
+reaches the same tree root as its twin's through the tree's buffers, so no clock buffer
+is added. It follows that flop in its scan chain, with that flop's scan enable. A
+synchronizer's first stage is never taken, so that its second stage still follows it.
+
+The edit runs inside an incremental global route. Fill is removed, and ``global_route
+-start_incremental`` is called before the edit. The patched netlist is then written as
+``6_0_eco.v``, which is the revision's synthesized netlist for sign-off. New cells are
+placed at the centre of the placed cells on their nets and legalized while every other
+instance is ``LOCKED``, and the others then get their own status back. Every net whose
+pins changed loses its wire. The router's access points are computed (``pin_access``)
+before ``global_route -end_incremental``, which takes its pin positions from them as the
+flow's global route stage does. ``detailed_route`` then routes the nets again, with up to
+``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds of antenna repair and detailed routing. When the
+router stops on a pin without access point (DRT-1231), the nets of that pin's instance
+lose their wires too and the router starts again, at most three times. Fill is placed
+again and the result is written as the variant's ``6_1_fill.odb``, from which
+``do-6_report`` and ``do-gds`` write ``6_final`` (database, DEF, netlist and GDS). ``ECO_ROUTE=0`` stops before the route and writes the placed
+database to ``build/flow/eco/eco_placed.odb``.
 
 ``make eco-count`` compares the two databases by instance name, leaving out fill and tap
 cells. A cell of the same name with another master is resized, and one with another
 location or orientation is moved. It fails when more than 150 are added or resized, or
 more than 400 are moved.
 
-Because the module is mapped afresh, the pivot table's logic behind the floor mux does
-not match the base's by function, and the cone copy takes it in whole. The stage does not
-yet insert the mux at the base's own nets of the normalized value, which the budget needs.
+``make signoff-eco`` runs the stage on the base's final database, then the sign-off
+command with ``signoff/seatbf_eco.toml`` and, beside it, ``make eco-count``, ``make
+eco-equiv`` on the two final netlists and ``make scan-shift`` on the ECO database.
+The configuration's ``[frozen]`` table starts from the base's final database and keeps its
+ports, pins, pin order, outline, placement and clock tree, and via4 and met5, which carry
+only the power grid. The two new flops and the fill are excepted.
+
 Work matrix ports
 ~~~~~~~~~~~~~~~~~
 

@@ -123,12 +123,13 @@ solver's centre) by net group, with the gcell usage there.
 pivot unit, and `make macro-cross` fails on any signal wire on met1 to met3 over a macro in
 a routed DEF. The functional ECO's RTL is a patch in `eco/`: `make eco-rtl` applies it,
 `make eco-bench` runs its bench, and `make eco-equiv` proves it equal to the frozen
-revision with its enable held at 0. `make eco-synth` and `make eco-layout` synthesize the
-ECO revision and copy its changed cones into a routed base database, and `make eco-count`
-counts the cells added, resized and moved against the budget. On the routed database of
-`route-1` as a stand-in base the stage copied 1,716 cells, over the budget of 150, because
-the re-mapped pivot unit matches none of the base's nets, and its incremental route was
-not finished; neither revision has an ECO layout yet.
+revision with its enable held at 0, as RTL or as two netlists. `make eco-layout` patches
+a routed base database with gates at the pivot unit's stage 1 flops, whose values after a
+floored pivot `make eco-values` proves in the ECO RTL, and `make eco-count` counts the
+cells added, resized and moved against the budget. `make signoff-eco` runs the stage on
+the base's final database and the sign-off command with `signoff/seatbf_eco.toml`. On the
+routed database of `route-1` as a stand-in base the stage adds 95 cells and moves none
+(run `eco-2`); the frozen base itself is not routed yet.
 
 Tools that the project needs: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus
