@@ -315,9 +315,19 @@ set zeros [lmap index {0 1 2 3 4} {q_net $solver/rec_s5_zeros\\\[$index\\\]}]
 set low [gate or2_1 $pivot/eco_zeros_low [list A [lindex $zeros 0] B [lindex $zeros 1]]]
 set above [gate a31o_1 $pivot/eco_zeros_above [list A1 [lindex $zeros 3] A2 [lindex $zeros 2] A3 $low B1 [lindex $zeros 4]]]
 set small [gate or2_1 $pivot/eco_pivot_small [list A $above B [q_net $solver/rec_s5_pivot\\\[19\\\]]]]
-set floor_hit [gate and3b_1 $pivot/eco_floor_hit [list A_N [q_net $solver/rec_s5_tag\\\[3\\\]] B $copy C $small]]
+set floor_hit [gate and3b_4 $pivot/eco_floor_hit [list A_N [q_net $solver/rec_s5_tag\\\[3\\\]] B $copy C $small]]
 
-# a two-input gate in front of each stage 1 flop, its floor_hit from one of a few buffers by location
+# floor_hit and the enable's copy sit at the stage 5 flops, so that the long wires are the copy's load enable
+# and data, which have the whole cycle, and not the pivot's path into stage 1
+set anchor [[register $solver/rec_s5_tag\\\[3\\\]] getLocation]
+set copy_mux [[driver [[$copy_flop findITerm D] getNet]] getInst]
+foreach inst [list [lindex $added end] $copy_flop $copy_mux] {
+  $inst setLocation {*}$anchor
+  $inst setPlacementStatus PLACED
+}
+
+# a two-input gate at each stage 1 flop, its floor_hit from one of a few buffers by location. The gates sit
+# at their flops, because the stage takes the whole cycle and the old net already runs to the flop.
 set group_size $::env(ECO_FANOUT)
 set flops {}
 foreach {flop value} $constants {
@@ -327,7 +337,7 @@ set flops [lsort -integer -index 2 $flops]
 set buffers {}
 for {set first 0} {$first < [llength $flops]} {incr first $group_size} {
   set group [lrange $flops $first [expr {$first + $group_size - 1}]]
-  set buffered [gate buf_2 $pivot/eco_floor_hit_buffer [list A $floor_hit]]
+  set buffered [gate buf_4 $pivot/eco_floor_hit_buffer [list A $floor_hit]]
   lappend buffers [lindex $::added end]
   foreach item $group {
     lassign $item flop value
@@ -341,6 +351,9 @@ for {set first 0} {$first < [llength $flops]} {incr first $group_size} {
       set next [gate and2b_1 $name [list A_N $buffered B $old]]
     }
     reconnect $pin $next
+    set cell [lindex $::added end]
+    $cell setLocation {*}[$flop getLocation]
+    $cell setPlacementStatus PLACED
   }
 }
 say "[expr {[llength $constants] / 2}] stage 1 flops gated, floor_hit through [llength $buffers] buffers"
@@ -372,7 +385,7 @@ proc place_near {inst} {
   return 1
 }
 
-set unplaced $added
+set unplaced [lmap inst $added {expr {[$inst isPlaced] ? [continue] : $inst}}]
 for {set round 0} {$round < 20 && [llength $unplaced]} {incr round} {
   set unplaced [lmap inst $unplaced {expr {[place_near $inst] ? [continue] : $inst}}]
 }
@@ -493,9 +506,6 @@ if {!$::env(ECO_ROUTE)} {
   exit
 }
 
-# the global route takes its pin positions from the router's access points, as the flow's own stage does.
-# Without them the first run stopped in detailed routing with DRT-1231 on a reset pin of a rerouted net.
-pin_access
 global_route -end_incremental
 say "global route [expr {[clock seconds] - $start}] s"
 flush $report
