@@ -330,7 +330,7 @@ part                             cells                                          
 ``floor_hit``                    ``or2``, ``a31o``, ``or2``, ``and3b`` on the   4
                                  Q nets of ``rec_s5_zeros``,
                                  ``rec_s5_pivot[19]`` and ``rec_s5_tag[3]``
-``floor_hit`` fanout             one ``buf_2`` for every ``ECO_FANOUT`` (16)    5 for 78
+``floor_hit`` fanout             one ``buf_4`` for every ``ECO_FANOUT`` (16)    5 for 78
                                  gated flops, grouped by x                      flops
 stage 1                          ``and2b`` in front of the D pin of a flop      1 a flop
                                  whose constant is 0, ``or2`` where it is 1
@@ -365,12 +365,14 @@ synchronizer's first stage is never taken, so that its second stage still follow
 
 The edit runs inside an incremental global route. Fill is removed, and ``global_route
 -start_incremental`` is called before the edit. The patched netlist is then written as
-``6_0_eco.v``, which is the revision's synthesized netlist for sign-off. New cells are
-placed at the centre of the placed cells on their nets and legalized while every other
-instance is ``LOCKED``, and the others then get their own status back. Every net whose
-pins changed loses its wire. The router's access points are computed (``pin_access``)
-before ``global_route -end_incremental``, which takes its pin positions from them as the
-flow's global route stage does. ``detailed_route`` then routes the nets again, with up to
+``6_0_eco.v``, which is the revision's synthesized netlist for sign-off. Each stage 1
+gate is placed at its flop, since the path into stage 1 is the recurrence's own.
+``floor_hit``, ``floor_en_copy`` and its ``mux2`` are placed at ``rec_s5_tag[3]``, so
+that the long wires are the copy's load enable and data, which have the whole cycle.
+Every other new cell is placed at the centre of the placed cells on its nets. The new
+cells are legalized while every other instance is ``LOCKED``, and the others then get
+their own status back. Every net whose pins changed loses its wire, and ``global_route
+-end_incremental`` and ``detailed_route`` route them again, with up to
 ``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds of antenna repair and detailed routing. When the
 router stops on a pin without access point (DRT-1231), the nets of that pin's instance
 lose their wires too and the router starts again, at most three times. Fill is placed
