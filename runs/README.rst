@@ -34,6 +34,7 @@ grt-9        19e8f61  global route -1.196     -76.0        0.507      0        n
 grt-9b       7bd96f6  global route -0.408     -4.6         0.500      0        n/a      n/a
 centre-1     bcd2275  global route n/a        n/a          n/a        138716   n/a      n/a
 clock-1      b09ce79  clock tree   0.000      0.0          0.126      n/a      n/a      n/a
+eco-2        aadcddd  ECO layout   n/a        n/a          n/a        n/a      889      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -101,3 +102,6 @@ figure is the router's violations after its eleventh iteration (``route-3.rst``)
 clock tree without the spread (``grt-9.rst``). Its slack and hold are on the routed
 estimate after the antenna diodes; before them setup was -0.035 ns. ``grt-9b`` is the same
 stage again with jumpers only, recorded in the same file.
+``eco-2`` is the ECO layout stage on the routed database of ``route-1`` as a stand-in base,
+with gates at the pivot unit's stage 1 flops (``eco-2.rst``). Its DRC figure is the router's violations after 25 iterations, against
+74 in ``route-1`` itself.
