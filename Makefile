@@ -292,6 +292,11 @@ pin-check-fault:
 signoff: $(RESULTS)/6_final.gds
 	scripts/signoff.sh
 
+# the eco revision on the base's final database, with its own configuration and checks
+.PHONY: signoff-eco
+signoff-eco: $(RESULTS)/6_final.gds
+	scripts/signoff_eco.sh
+
 print-results:
 	@echo $(RESULTS)
 
@@ -422,7 +427,7 @@ EQUIV_TOP ?= seatbf
 EQUIV_HELD ?= u_bf_regs.ctrl_pivot_floor_en u_chol_solve.floor_en_copy
 EQUIV_TIMEOUT ?= 3600
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-EQUIV_RUN = EQUIV_TOP=$(EQUIV_TOP) EQUIV_MODE=$(EQUIV_MODE) EQUIV_HELD='$(EQUIV_HELD)' \
+EQUIV_RUN = EQUIV_DIR=$(ECO) EQUIV_TOP=$(EQUIV_TOP) EQUIV_MODE=$(EQUIV_MODE) EQUIV_HELD='$(EQUIV_HELD)' \
   EQUIV_CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib \
   EQUIV_SRAM_LIBS='$(foreach cell,$(SRAM_CELLS),$(SRAM_KIT)/lib/$(cell)_TT_1p8V_25C.lib)'
 .PHONY: eco-equiv
@@ -431,7 +436,7 @@ eco-equiv: $(if $(EQUIV_ECO_NETLIST),,eco-rtl)
 	$(EQUIV_RUN) EQUIV_GOLD='$(or $(EQUIV_BASE_NETLIST),$(RTL_FILES))' EQUIV_GOLD_NETLIST=$(if $(EQUIV_BASE_NETLIST),1,0) \
 	  EQUIV_GATE='$(or $(EQUIV_ECO_NETLIST),$(ECO_RTL_FILES))' EQUIV_GATE_NETLIST=$(if $(EQUIV_ECO_NETLIST),1,0) \
 	  timeout $(EQUIV_TIMEOUT) yosys -q -c scripts/eco_equiv.tcl -l $(ECO)/equiv_$(EQUIV_MODE).log
-	@grep -E "Found [0-9]+ \\\$$equiv cells|Of those cells" $(ECO)/equiv_$(EQUIV_MODE).log | tail -2
+	@grep -E "Found [0-9]+ \\\$$equiv cells|Of those cells|^ABC cec" $(ECO)/equiv_$(EQUIV_MODE).log | tail -2
 	@echo "eco-equiv: $(EQUIV_MODE) mode proved"
 
 # the same proof must fail on an eco whose floor ignores its enable
@@ -449,31 +454,60 @@ eco-equiv-fault: eco-rtl
 	grep -E "^ERROR: Found [0-9]+ unproven" $(EQUIV_FAULT)/equiv.log
 	@echo "eco-equiv-fault: the floor without its enable was not proved equivalent"
 
-# the eco revision's netlist, synthesized from build/eco/rtl with the base's settings into its own variant
-ECO_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
-.PHONY: eco-synth
-eco-synth: eco-rtl $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
-	$(ORFS) FLOW_VARIANT=eco RTL_FILES='$(ECO_RTL_FILES)' do-yosys-canonicalize do-yosys do-1_synth
-	@grep -E "Chip area|cells$$" $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco/synth_stat.txt | tail -3
+# the netlist proof must fail on an eco netlist whose floor_hit ignores floor_en_copy
+EQUIV_NETLIST_FAULT = $(ECO)/equiv_netlist_fault
+.PHONY: eco-equiv-netlist-fault
+eco-equiv-netlist-fault:
+	rm -rf $(EQUIV_NETLIST_FAULT)
+	mkdir -p $(EQUIV_NETLIST_FAULT)
+	sed 's|^\( *\.B(\)\\u_chol_solve/floor_en_copy )|\11'"'"'b1)|' $(or $(EQUIV_ECO_NETLIST),$(ECO_NETLIST)) > $(EQUIV_NETLIST_FAULT)/eco.v
+	test "$$(diff $(or $(EQUIV_ECO_NETLIST),$(ECO_NETLIST)) $(EQUIV_NETLIST_FAULT)/eco.v | grep -c '^>')" = 1
+	! $(EQUIV_RUN) EQUIV_DIR=$(EQUIV_NETLIST_FAULT) EQUIV_GOLD='$(or $(EQUIV_BASE_NETLIST),$(RESULTS)/6_final.v)' EQUIV_GOLD_NETLIST=1 \
+	  EQUIV_GATE='$(EQUIV_NETLIST_FAULT)/eco.v' EQUIV_GATE_NETLIST=1 \
+	  timeout $(EQUIV_TIMEOUT) yosys -q -c scripts/eco_equiv.tcl -l $(EQUIV_NETLIST_FAULT)/equiv.log > $(EQUIV_NETLIST_FAULT)/yosys.out 2>&1
+	grep -E "^Verification failed for at least [0-9]+ outputs" $(EQUIV_NETLIST_FAULT)/equiv_func_cec.log
+	@echo "eco-equiv-netlist-fault: the floor without its enable was not proved equivalent"
 
-# the pivot floor on the routed base: changed cones swapped, two scan flops on existing leaves, incremental route,
-# then the final report and GDS of the eco variant
+# stage 1 of the pivot unit after a floored pivot, from the eco rtl
+ECO_FLOOR_VALUES = $(ECO)/floor_values.txt
+.PHONY: eco-values
+eco-values: eco-rtl
+	FLOOR_RTL=$(ECO)/rtl FLOOR_VALUES=$(ECO_FLOOR_VALUES) yosys -q -c scripts/eco_floor_values.tcl -l $(ECO)/floor_values.log
+	@cat $(ECO_FLOOR_VALUES)
+
+# the same proof must fail on an eco rtl whose floored pivot keeps its fraction
+VALUES_FAULT = $(ECO)/values_fault
+.PHONY: eco-values-fault
+eco-values-fault: eco-rtl
+	rm -rf $(VALUES_FAULT)
+	mkdir -p $(VALUES_FAULT)
+	cp -r $(ECO)/rtl $(VALUES_FAULT)/rtl
+	patch -d $(VALUES_FAULT) -p1 --fuzz=0 --batch < eco/floor_fraction.patch
+	! FLOOR_RTL=$(VALUES_FAULT)/rtl FLOOR_VALUES=$(VALUES_FAULT)/floor_values.txt \
+	  yosys -q -c scripts/eco_floor_values.tcl -l $(VALUES_FAULT)/floor_values.log > $(VALUES_FAULT)/yosys.out 2>&1
+	grep -h -E "rec_s1_frac_(one|two|neg) still depends on the pivot after a floored pivot" $(VALUES_FAULT)/yosys.out $(VALUES_FAULT)/floor_values.log
+	@echo "eco-values-fault: the floored pivot with its fraction was refused"
+
+# the pivot floor on the routed base: gates at the stage 1 flops, two scan flops on existing leaves, incremental
+# route, then the final report and GDS of the eco variant
+ECO_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 ECO_BASE_ODB ?= $(RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(RESULTS)/6_final.sdc
-ECO_NETLIST ?= $(ECO_RESULTS)/1_synth.odb
 ECO_DIR = $(FLOW_BUILD)/eco
-ECO_MODULES ?= u_chol_solve/* u_bf_regs/*
-ECO_SCOPE ?= u_chol_solve/u_pivot/* u_bf_regs/* u_chol_solve/floor_en_copy
+ECO_NETLIST = $(ECO_RESULTS)/6_0_eco.v
 ECO_THREADS ?= 2
+ECO_FANOUT ?= 16
 # 0 stops after the netlist edit and legalization and writes the placed database, for a look at the patch
 ECO_ROUTE ?= 1
+ECO_NAMES = ECO_PIVOT=u_chol_solve/u_pivot ECO_REGISTERS=u_bf_regs ECO_WRITE_DATA=u_apb_slave/req_wdata \
+  ECO_ADDRESS=u_apb_slave/req_addr ECO_SLOT_TWIN='u_chol_solve/bin u_chol_solve/sol_w_bin' ECO_SLOT_DATA=u_chol_solve/next_bin
 .PHONY: eco-layout
-eco-layout:
+eco-layout: eco-values $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc
-	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SDC=$(ECO_BASE_SDC) ECO_NETLIST=$(ECO_NETLIST) ECO_DIR=$(ECO_DIR) \
-	  ECO_MODULES='$(ECO_MODULES)' ECO_SCOPE='$(ECO_SCOPE)' ECO_ROUTE=$(ECO_ROUTE) \
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SDC=$(ECO_BASE_SDC) ECO_DIR=$(ECO_DIR) ECO_FLOOR_VALUES=$(ECO_FLOOR_VALUES) \
+	  ECO_NETLIST_OUT=$(ECO_NETLIST) ECO_FANOUT=$(ECO_FANOUT) ECO_ROUTE=$(ECO_ROUTE) $(ECO_NAMES) \
 	  $(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco RUN_SCRIPT=flow/eco_pivot_floor.tcl RUN_LOG_NAME_STEM=6_0_eco_pivot_floor run
 	$(if $(filter 1,$(ECO_ROUTE)),$(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds)
 

@@ -35,6 +35,10 @@ grt-9b       7bd96f6  global route -0.408     -4.6         0.500      0        n
 centre-1     bcd2275  global route n/a        n/a          n/a        138716   n/a      n/a
 clock-1      b09ce79  clock tree   0.000      0.0          0.126      n/a      n/a      n/a
 clock-2      6a3f732  clock tree   -0.149     -0.1         0.150      n/a      n/a      n/a
+eco-2        aadcddd  ECO layout   n/a        n/a          n/a        n/a      889      n/a
+route-4      7bd96f6  detail route n/a        n/a          n/a        0        41723    n/a
+grt-10       44f7b49  global route n/a        n/a          n/a        4265     n/a      n/a
+grt-11       44f7b49  global route n/a        n/a          n/a        22790    n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -106,3 +110,12 @@ stage again with jumpers only, recorded in the same file.
 long arms, branch points of four groups and gate parts of 60 sinks, and calibrates the
 delay chains on every round. Its slack and hold are the repair's own after the tree, on
 placement parasitics.
+
+``eco-2`` is the ECO layout stage on the routed database of ``route-1`` as a stand-in base,
+with gates at the pivot unit's stage 1 flops (``eco-2.rst``). Its DRC figure is the router's violations after 25 iterations, against
+74 in ``route-1`` itself.
+``route-4`` is the detailed route of ``grt-9b``, stopped after its fifth iteration on the
+track of ``route-2`` (``route-4.rst``); its DRC figure is the router's violations then.
+``grt-10`` and ``grt-11`` repeat the global route of ``grt-9`` with heavier reserves on
+met1 and met2, given on the command line, and were stopped with the overflow shown
+(``grt-10.rst``).
