@@ -676,32 +676,6 @@ module chol_solve (
   logic [20:0] ent_im [28];
   logic [19:0] diag [8];
 
-  // entry select of a read port, entry 7 g + m as group g one-hot in [10:7] and member m in [6:0].
-  // The matrix flops are placed by bit, so every select line crosses all 41 bit columns, and a
-  // group and a member line cost 11 such lines a port in place of 28
-  function automatic logic [10:0] select_of(input logic [2:0] row, input logic [2:0] col);
-    logic [27:0] pick;
-    logic [3:0]  group;
-    logic [6:0]  member;
-    pick = pick_of(row, col);
-    for (int g = 0; g < 4; g++) begin
-      group[g] = |pick[7*g+:7];
-    end
-    for (int m = 0; m < 7; m++) begin
-      member[m] = pick[m] | pick[7+m] | pick[14+m] | pick[21+m];
-    end
-    return {group, member};
-  endfunction
-
-  // post select by place among the rows of one parity, place 4 g + m as group g in [7:4] and member m in [3:0]
-  function automatic logic [7:0] place_select(input logic [3:0] place);
-    logic [7:0] select;
-    select = '0;
-    select[4 + place[3:2]] = 1'b1;
-    select[place[1:0]] = 1'b1;
-    return select;
-  endfunction
-
   // squarer for the diagonal products and the powers
   logic [1:0]  sq_pick;
   logic [47:0] sq_operand;
@@ -781,10 +755,10 @@ module chol_solve (
   logic [3:0] st_row;
   logic [2:0] st_zone;
   logic [5:0] power_count;
-  logic [10:0] sq_pick_entry;
-  logic [10:0] cs_pick_entry;
-  logic [10:0] fc_a_pick;
-  logic [10:0] fc_b_pick;
+  logic [27:0] sq_pick_entry;
+  logic [27:0] cs_pick_entry;
+  logic [27:0] fc_a_pick;
+  logic [27:0] fc_b_pick;
   logic        sq_final;
   logic        fc_final;
   logic        cs_behind;
@@ -1081,7 +1055,7 @@ module chol_solve (
   logic [3:0]  fw_row_next [2];
   logic [1:0]  fw_pair_next [2];
   logic [2:0]  fw_k_next [2];
-  logic [10:0] fw_pick [2];
+  logic [27:0] fw_pick [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -1114,7 +1088,7 @@ module chol_solve (
       fw_row[l] <= fw_row_next[l];
       fw_pair[l] <= fw_pair_next[l];
       fw_k[l] <= fw_k_next[l];
-      fw_pick[l] <= select_of(fw_row_next[l][2:0], fw_k_next[l]);
+      fw_pick[l] <= pick_of(fw_row_next[l][2:0], fw_k_next[l]);
     end
   end
 
@@ -1137,7 +1111,7 @@ module chol_solve (
   logic       bk_lane_issue [2];
   logic [2:0] bk_m [2];
   logic [2:0] bk_k [2];
-  logic [10:0] bk_pick [2];
+  logic [27:0] bk_pick [2];
   logic       wt_issue;
   logic [2:0] wt_channel;
   logic [2:0] bk_init_row;
@@ -1210,8 +1184,8 @@ module chol_solve (
       bk_init_row <= 3'd7;
       ahead_row <= 3'd7;
       bk_power <= 1'b0;
-      bk_pick[0] <= 11'b0001_0000001;
-      bk_pick[1] <= 11'b0001_0000001;
+      bk_pick[0] <= 28'd1;
+      bk_pick[1] <= 28'd1;
     end else begin
       bk_scale_issue <= plan_scale;
       bk_scale_k <= plan_scale_k;
@@ -1221,8 +1195,8 @@ module chol_solve (
       bk_m[1] <= plan_m[1];
       bk_k[0] <= plan_k[0];
       bk_k[1] <= plan_k[1];
-      bk_pick[0] <= select_of(plan_k[0], plan_m[0]);
-      bk_pick[1] <= select_of(plan_k[1], plan_m[1]);
+      bk_pick[0] <= pick_of(plan_k[0], plan_m[0]);
+      bk_pick[1] <= pick_of(plan_k[1], plan_m[1]);
       wt_issue <= plan_weight;
       wt_channel <= 3'(back_next - 8'd37);
       bk_init_row <= plan_row;
@@ -1265,9 +1239,9 @@ module chol_solve (
   end
 
   // matrix read ports: a and b for lane 1, c for lane 0, e for the squarer and the column scales
-  logic [10:0] port_a_pick;
-  logic [10:0] port_c_pick;
-  logic [10:0] port_e_pick;
+  logic [27:0] port_a_pick;
+  logic [27:0] port_c_pick;
+  logic [27:0] port_e_pick;
   logic [40:0] port_a;
   logic [40:0] port_b;
   logic [40:0] port_c;
@@ -1287,35 +1261,15 @@ module chol_solve (
     end
   end
 
-  // member first within each group, then the group
-  function automatic logic [40:0] entry_read(input logic [10:0] select, input logic [28*41-1:0] words);
+  // one reduction per bit keeps the or-tree balanced
+  function automatic logic [40:0] entry_read(input logic [27:0] pick, input logic [28*41-1:0] words);
     logic [40:0] value;
-    logic [6:0]  column;
-    logic [3:0]  part;
+    logic [27:0] column;
     for (int b = 0; b < 41; b++) begin
-      for (int g = 0; g < 4; g++) begin
-        for (int m = 0; m < 7; m++) begin
-          column[m] = words[41 * (7 * g + m) + b];
-        end
-        part[g] = |(column & select[6:0]);
+      for (int e = 0; e < 28; e++) begin
+        column[e] = words[41 * e + b];
       end
-      value[b] = |(part & select[10:7]);
-    end
-    return value;
-  endfunction
-
-  function automatic logic [40:0] place_read(input logic [7:0] select, input logic [16*41-1:0] words);
-    logic [40:0] value;
-    logic [3:0]  column;
-    logic [3:0]  part;
-    for (int b = 0; b < 41; b++) begin
-      for (int g = 0; g < 4; g++) begin
-        for (int m = 0; m < 4; m++) begin
-          column[m] = words[41 * (4 * g + m) + b];
-        end
-        part[g] = |(column & select[3:0]);
-      end
-      value[b] = |(part & select[7:4]);
+      value[b] = |(column & pick);
     end
     return value;
   endfunction
@@ -1472,12 +1426,11 @@ module chol_solve (
   assign sol1_xb = '0;
   assign sol1_ya = l1_ya;
 
-  // post targets of lane 0 from p2 on, as group and member selects at p2 and one-hot at p3. Two
-  // complex halves of a term slot always update rows r and r + 1 of one column, so the targets are
-  // kept by row parity, with one read tree and one write source for each; the flip sends half 1 to
-  // the even rows
-  logic [7:0]  post_even_early;
-  logic [7:0]  post_odd_early;
+  // post targets of lane 0, one-hot from p2 on. Two complex halves of a term slot always
+  // update rows r and r + 1 of one column, so the targets are kept by row parity, with one
+  // read tree and one write source for each; the flip sends half 1 to the even rows
+  logic [11:0] post_even_early;
+  logic [15:0] post_odd_early;
   logic        post_flip_early;
   logic [7:0]  post_diag_early [2];
   logic [11:0] post_even_pick;
@@ -1499,10 +1452,10 @@ module chol_solve (
       complex[h] = (lane0_p1.kind == OP_TERM) & (half == HALF_COMPLEX) & ~first_cycle;
       post_diag_early[h] <= '0;
       if (complex[h] & row[0]) begin
-        post_odd_early <= place_select(place_of(row, col));
+        post_odd_early[place_of(row, col)] <= 1'b1;
       end
       if (complex[h] & ~row[0]) begin
-        post_even_early <= place_select(place_of(row, col));
+        post_even_early[place_of(row, col)] <= 1'b1;
       end
       if ((lane0_p1.kind == OP_TERM) & (half == HALF_DIAG) & ~first_cycle) begin
         post_diag_early[h][row] <= 1'b1;
@@ -1510,12 +1463,8 @@ module chol_solve (
       post_diag[h] <= first_cycle ? '0 : post_diag_early[h];
     end
     post_flip_early <= complex[0] ? lane0_p1.row0[0] : ~lane0_p1.row1[0];
-    for (int p = 0; p < 16; p++) begin
-      if (p < 12) begin
-        post_even_pick[p] <= ~first_cycle & post_even_early[4 + p / 4] & post_even_early[p % 4];
-      end
-      post_odd_pick[p] <= ~first_cycle & post_odd_early[4 + p / 4] & post_odd_early[p % 4];
-    end
+    post_even_pick <= first_cycle ? '0 : post_even_early;
+    post_odd_pick <= first_cycle ? '0 : post_odd_early;
     post_flip <= post_flip_early;
     assert (~(&complex) | (lane0_p1.row0[0] != lane0_p1.row1[0]));
   end
@@ -1526,10 +1475,10 @@ module chol_solve (
 
   for (genvar e = 0; e < 28; e++) begin : g_post_entry
     if (ODD_ROW[e]) begin : g_odd
-      assign post_pick_early[e] = post_odd_early[4 + PLACE[4*e+2+:2]] & post_odd_early[PLACE[4*e+:2]];
+      assign post_pick_early[e] = post_odd_early[PLACE[4*e+:4]];
       assign post_pick[e] = post_odd_pick[PLACE[4*e+:4]];
     end else begin : g_even
-      assign post_pick_early[e] = post_even_early[4 + PLACE[4*e+2+:2]] & post_even_early[PLACE[4*e+:2]];
+      assign post_pick_early[e] = post_even_early[PLACE[4*e+:4]];
       assign post_pick[e] = post_even_pick[PLACE[4*e+:4]];
     end
   end
@@ -1567,8 +1516,8 @@ module chol_solve (
   logic [40:0] held_even;
   logic [40:0] held_odd;
 
-  assign held_even = place_read(post_even_early, (16*41)'(even_word));
-  assign held_odd = place_read(post_odd_early, odd_word);
+  assign held_even = entry_read(28'(post_even_early), (28*41)'(even_word));
+  assign held_odd = entry_read(28'(post_odd_early), (28*41)'(odd_word));
 
   always_ff @(posedge gclk) begin
     for (int h = 0; h < 2; h++) begin
@@ -1713,9 +1662,9 @@ module chol_solve (
     post_odd_im = post_flip ? post_im[0] : post_im[1];
   end
 
-  // the loads end at step 13 and the first column scale is written after step 15, even in a slot
-  // cut short, so one line for the whole matrix tells a load from a column scale, and an entry
-  // needs only its write enable and its post select
+  // the loads end at step 13 and the first column scale is written at step 16, and a solve cut
+  // short keeps its step flags, so one line for the whole matrix tells a load from a column scale
+  // and an entry needs only its write enable and its post select
   logic arrive_step;
 
   assign arrive_step = |step[13:8];
@@ -1846,15 +1795,15 @@ module chol_solve (
     cs_behind <= ((fc_col_next > cs_col_next) | (fc_col_next == 3'd6)
                   | ((fc_col_next == cs_col_next) & (fc_k_next > cs_row_next)))
                & ((sq_col_next > cs_col_next) | ((sq_col_next == cs_col_next) & (sq_row_next > cs_row_next)));
-    sq_pick_entry <= select_of(sq_row_next, sq_col_next);
-    cs_pick_entry <= select_of(cs_row_next, cs_col_next);
+    sq_pick_entry <= pick_of(sq_row_next, sq_col_next);
+    cs_pick_entry <= pick_of(cs_row_next, cs_col_next);
     // column 0 still holds upper entries, so its product takes the operands the other way round
     if (fc_col_next == 3'd0) begin
-      fc_a_pick <= select_of(fc_k_next, 3'd0);
-      fc_b_pick <= select_of(fc_i_next, 3'd0);
+      fc_a_pick <= pick_of(fc_k_next, 3'd0);
+      fc_b_pick <= pick_of(fc_i_next, 3'd0);
     end else begin
-      fc_a_pick <= select_of(fc_i_next, fc_col_next);
-      fc_b_pick <= select_of(fc_k_next, fc_col_next);
+      fc_a_pick <= pick_of(fc_i_next, fc_col_next);
+      fc_b_pick <= pick_of(fc_k_next, fc_col_next);
     end
   end
 
