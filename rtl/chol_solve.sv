@@ -758,7 +758,7 @@ module chol_solve (
   logic [27:0] sq_pick_entry;
   logic [27:0] cs_pick_entry;
   logic [27:0] fc_a_pick;
-  logic [27:0] fc_b_pick;
+  logic [5:0]  fc_b_pick;
   logic        sq_final;
   logic        fc_final;
   logic        cs_behind;
@@ -1238,7 +1238,8 @@ module chol_solve (
     end
   end
 
-  // matrix read ports: a and b for lane 1, c for lane 0, e for the squarer and the column scales
+  // matrix read ports: a and b for lane 1, c for lane 0, e for the squarer and the column scales.
+  // Port b reads only the subdiagonal entries (j + 1, j)
   logic [27:0] port_a_pick;
   logic [27:0] port_c_pick;
   logic [27:0] port_e_pick;
@@ -1284,9 +1285,50 @@ module chol_solve (
     end
     port_e_pick = sq_issue ? sq_pick_entry : cs_pick_entry;
     port_a = entry_read(port_a_pick, ent_word);
-    port_b = entry_read(fc_b_pick, ent_word);
+    port_b = '0;
+    for (int j = 0; j < 6; j++) begin
+      port_b |= {41{fc_b_pick[j]}} & ent_word[41*slot_of(3'(j + 1), 3'(j))+:41];
+    end
     port_c = entry_read(port_c_pick, ent_word);
     port_e = entry_read(port_e_pick, ent_word);
+  end
+
+  // the cross products of column j take (i, j) from port a and hold (k, j) for the whole run of i.
+  // The first (k, j) of a column comes from port b, every later one is the (k, j) that port a read
+  // at the start of the run before. Neither is written while it is held, because it is final and
+  // its column scale waits until k has passed it
+  logic        fc_run_start;
+  logic [40:0] fc_fixed;
+  logic [40:0] fc_x;
+  logic [40:0] fc_y;
+  logic [40:0] port_b_held;
+  logic [40:0] port_b_ahead;
+
+  always_comb begin
+    fc_run_start = fc_i == fc_k + 3'd1;
+    if (!fc_run_start) begin
+      fc_fixed = port_b_held;
+    end else if (fc_k == fc_col + 3'd1) begin
+      fc_fixed = port_b;
+    end else begin
+      fc_fixed = port_b_ahead;
+    end
+    // column 0 still holds upper entries, so its product takes the operands the other way round
+    fc_x = (fc_col == 3'd0) ? fc_fixed : port_a;
+    fc_y = (fc_col == 3'd0) ? port_a : fc_fixed;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (fc_issue & fc_run_start) begin
+      port_b_held <= fc_fixed;
+      port_b_ahead <= port_a;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (fc_issue) begin
+      assert (fc_fixed == entry_read(pick_of(fc_k, fc_col), ent_word));
+    end
   end
 
   // lane 0 operands, in reverse priority so that the term decision, which settles last, is the outer mux
@@ -1411,8 +1453,8 @@ module chol_solve (
     if (fc_issue) begin
       sol1_valid = 1'b1;
       l1_conj = 1'b1;
-      l1_xa = x_of(27'($signed(port_a[19:0])), 27'($signed(port_a[40:20])));
-      l1_ya = {port_b[39:20], port_b[19:0]};
+      l1_xa = x_of(27'($signed(fc_x[19:0])), 27'($signed(fc_x[40:20])));
+      l1_ya = {fc_y[39:20], fc_y[19:0]};
       sol1_shift = 6'd14;
       lane1_issue = '0;
       lane1_issue.kind = OP_PRODUCT;
@@ -1797,14 +1839,8 @@ module chol_solve (
                & ((sq_col_next > cs_col_next) | ((sq_col_next == cs_col_next) & (sq_row_next > cs_row_next)));
     sq_pick_entry <= pick_of(sq_row_next, sq_col_next);
     cs_pick_entry <= pick_of(cs_row_next, cs_col_next);
-    // column 0 still holds upper entries, so its product takes the operands the other way round
-    if (fc_col_next == 3'd0) begin
-      fc_a_pick <= pick_of(fc_k_next, 3'd0);
-      fc_b_pick <= pick_of(fc_i_next, 3'd0);
-    end else begin
-      fc_a_pick <= pick_of(fc_i_next, fc_col_next);
-      fc_b_pick <= pick_of(fc_k_next, fc_col_next);
-    end
+    fc_a_pick <= pick_of(fc_i_next, fc_col_next);
+    fc_b_pick <= 6'(7'd1 << fc_col_next);
   end
 
   // buffer contents, kept out of the first-cycle clear because the pipelines are empty by then
