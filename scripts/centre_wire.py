@@ -45,7 +45,8 @@ if x_high <= x_low or y_high <= y_low:
 # group of each RTL name stem, first match wins
 GROUPS = [
     ("work-matrix reads", r"u_chol_solve/(ent_re|ent_im|ent_word|diag|post_held|port_\w+|fw_pick|bk_pick|fc_[ab]_pick|sq_pick_entry"
-                          r"|cs_pick_entry|post_pick_early|post_(even|odd|flip)_early|held_(even|odd)|(even|odd)_word|post_diag_early)$"),
+                          r"|cs_pick_entry|post_pick_early|post_(even|odd|flip)_early|held_(even|odd)|(even|odd)_word|post_diag_early"
+                          r"|fc_fixed|fc_[xy]|fc_run_start)$"),
     ("work-matrix writes", r"u_chol_solve/(post_pick|post_diag|post_re|post_im|post_(even|odd)_(pick|re|im)|post_flip|su_column_pick|arrive_\w+"
                            r"|norm_set|bank_word|g_post\..*)$"),
     ("lane operand muxes", r"(u_chol_solve/)?(sol[01]_\w+|l[01]_\w+|lane[01]_\w+|ft_\w+|cr_x|rs_x|crit_fifo|rest_fifo"
