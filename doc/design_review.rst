@@ -185,10 +185,15 @@ Design review
        because the four other 28-entry ports still read every entry. A partial placement
        blockage that held the centre to 60 % of the placement density (``grt-8``) cost 1 m
        of wire and 0.56 ns of setup on the routed estimate and moved the densest window
-       330 um east with as much wire, so it is off. Read ports local to their entries
-       remain the open fix at the cause.
-     - ``make centre-wire``; runs ``centre-1``, ``grt-8`` and ``route-3`` (violations by
-       iteration); ``routing`` check
+       330 um east with as much wire, so it is off. The matrix flops are placed by bit
+       (``grt-9``), so every select crosses all 41 bit columns. Port b now reads only the
+       six subdiagonal entries, with the cross products' second operand held, and the
+       writes share one load line: on a trial route 0.27 m less guide wire, 26 % less
+       overflow and 4 % less wire in the densest window, whose mean usage is still above
+       100 % (``centre-2``). Group and member selects made the read wire longer and were
+       taken back. The centre still needs a further cut of its demand.
+     - ``make centre-wire``; runs ``centre-1``, ``centre-2``, ``grt-8`` and ``route-3``
+       (violations by iteration); ``routing`` check
    * - D2
      - The outline is sized at 25.6 %, a die of 7.66 mm2 against the 5.5 mm2 that 46 %
        of the freeze's 1.19 mm2 of cells gives beside 2.752 mm2 of macros.

@@ -339,6 +339,7 @@ more than 400 are moved.
 Because the module is mapped afresh, the pivot table's logic behind the floor mux does
 not match the base's by function, and the cone copy takes it in whole. The stage does not
 yet insert the mux at the base's own nets of the normalized value, which the budget needs.
+
 Work matrix ports
 ~~~~~~~~~~~~~~~~~
 
@@ -350,10 +351,11 @@ forms each bit as an and-or over the entries it can read.
 ============ ================================================= =======
 port         users                                             entries
 ============ ================================================= =======
-a            lane 1: first operand of the cross products,      28
-             forward solves of the odd zones, back-solve rows
-             of odd index
-b            lane 1: second operand of the cross products      28
+a            lane 1: cross-product operand (i, j), forward     28
+             solves of the odd zones, back-solve rows of odd
+             index
+b            lane 1: first cross-product operand (j + 1, j)    6
+             of each column
 c            lane 0: forward solves of the even zones,         28
              back-solve rows of even index
 e            squarer (diagonal products) and column scales     28
@@ -363,44 +365,65 @@ diagonal     old value for a term post to a diagonal entry,    8
              one for each half of the lane's result
 ============ ================================================= =======
 
+The cross products of column j pair (k, j) with (i, j) for k = j + 1 to 6 and
+i = k + 1 to 7, i running fastest. Port a reads (i, j), and (k, j) is held in a register
+for the whole run of i. The first run of a column takes (j + 1, j) from port b. Every
+later run takes (k, j) from a second register, loaded from port a at the first product
+of the run before, which reads (k, j) as its (i, j). A held entry cannot change: it is
+final before its first read, and its column scale waits until k has passed it. In column
+0, which still holds upper entries, the lane takes the held entry as its first operand
+and port a as its second.
+
+An entry is written by the load (steps 8 to 13), by a term post or by its column scale,
+never by two in one cycle. Each entry has one write enable and one post select. A write
+that is not a post takes the load data while any of the steps 8 to 13 is active, and the
+scale unit's result otherwise. The first column scale is written at step 16, and a solve
+that is cut short keeps its step flags, so one such line serves the whole matrix.
+
 Lane 0 posts up to two trailing-update terms in a cycle. When both update entries off the
 diagonal they are rows r and r + 1 of one column, because the critical stream issues
 (r, j + 1) with (r + 1, j + 1) and the rest stream (i, k) with (i + 1, k). The posts are
 therefore split by the row parity of their target. The even post reads and writes only
 the 12 entries of rows 2, 4 and 6, the odd post only the 16 entries of rows 1, 3, 5 and
 7, and a register set with the targets says which half of the lane's result goes to the
-even rows. Every entry has one post source in place of two, and it holds the same value
-in every cycle as with one post for each half.
+even rows.
 
-The split follows from the solver's routing. Run ``route-2`` routed globally without
-overflow, but its detailed route stopped at 1,765 violations, on met1 and met2 above
-all, in the 400 x 400 um where the read ports meet (x 1100 to 1500 um, y 600 to
-1000 um). Its global route in that window, with every net grouped by
-the RTL name that it or the nets driving it carry (``make centre-wire``), was:
+Every read and write above gives the same value in every cycle as a 28-entry port b
+and an and-or of the three write sources would, so the port traces are unchanged. The
+structure follows from the global route of the solver's centre. In run ``grt-9`` the
+placement keeps the matrix flops by bit: the 41 flops of one entry span a median
+half-perimeter of 1,219 um, the 28 entries of one bit 463 um. A select, which reaches
+every bit of its entry, therefore crosses all 41 bit columns, and each took 2.9 to
+3.5 mm of global-route wire (``fc_b_pick`` 80.1 mm over its 28 lines, ``su_column_pick``
+98.3 mm over 28). The window of 400 x 400 um where the read ports meet (x 1100 to
+1500 um, y 600 to 1000 um) held, with every net grouped by the RTL name that it or the
+nets driving it carry (``make centre-wire``):
 
 ==================== ============ =======
 group                wire (um)    share
 ==================== ============ =======
-work-matrix reads    481,448      68.4 %
-work-matrix writes   135,751      19.3 %
-solver arithmetic    24,034       3.4 %
-lane operand muxes   11,395       1.6 %
-clock                9,141        1.3 %
-scan                 7,743        1.1 %
-solve vectors        400          0.1 %
-other                33,678       4.8 %
-total                703,590
+work-matrix reads    286,453      43.5 %
+work-matrix writes   164,212      25.0 %
+lane operand muxes   85,506       13.0 %
+solver arithmetic    27,889       4.2 %
+clock                12,534       1.9 %
+scan                 11,547       1.8 %
+solve vectors        2,554        0.4 %
+other                67,105       10.2 %
+total                657,800
 ==================== ============ =======
 
-The gcells there used 96, 88, 92 and 74 % of the met1 to met4 capacity that the
-database records. When each half of
-the lane's result had its own post, one 28-entry read and one write to all 28 entries,
-the term posts took about a third of the window's wire: their selects and the read
-trees behind them 15 %, their write data and write selects 12 %, and two of the six
-loads on every entry bit. The split halves those reads and writes. Ports a, b, c and e
-each read every entry in the course of a solve, so a split of the storage would not
-shorten them.
-
+The gcells there used 94, 85, 90 and 67 % of the met1 to met4 capacity that the
+database records, and the detailed router stalls there on met1 shorts at the pins. The
+wire of a select grows with the pins that it reaches in each bit column, not with the
+number of lines: a select split into group and member lines (11 lines for 28 entries)
+was tried and took the read wire of a trial route from 1.13 to 1.23 m, because a member
+line reaches four entries in every bit column. The structure therefore removes pins.
+Port b's reads of 22 entries and the column scale's select at every bit of every entry
+are gone. On a trial route of the fast placement this took the guide wire from 12.49 to
+12.22 m, the overflow from 82,486 to 60,751 and the wire of the densest 400 x 400 um
+window from 0.770 to 0.737 m (run ``centre-2``). Ports a, c and e each read every entry
+in the course of a solve, so a split of the storage would not shorten them.
 Weight banks and the flip
 -------------------------
 
@@ -690,9 +713,11 @@ compared with them port by port and cycle by cycle (``scripts/port_trace compare
 change needs a reason from a report, a review or a failing test. The outline of
 3876.4 x 1944.8 um is fixed with the freeze.
 
-Two RTL changes have been made since the freeze. For finding D7 of the design review,
+Three RTL changes have been made since the freeze. For finding D7 of the design review,
 the APB slave starts a transfer only in a setup phase and answers an access phase that
 has no transfer open with an error, so ``apb_penable`` is now read. For finding D1, the
-term posts of the work matrix are split by the row parity of their target (see Work
-matrix ports), with the centre wire of run ``route-2`` as the reason. Every run gives
-the recorded traces with both.
+term posts of the work matrix are split by the row parity of their target, with the
+centre wire of run ``route-2`` as the reason. Then port b was narrowed to the six
+subdiagonal entries, with the cross products' second operand held in registers, and the
+matrix writes share one load line, with the centre wire of run ``grt-9`` as the reason
+(see Work matrix ports). Every run gives the recorded traces with all three.

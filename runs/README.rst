@@ -34,6 +34,7 @@ grt-9        19e8f61  global route -1.196     -76.0        0.507      0        n
 grt-9b       7bd96f6  global route -0.408     -4.6         0.500      0        n/a      n/a
 centre-1     bcd2275  global route n/a        n/a          n/a        138716   n/a      n/a
 clock-1      b09ce79  clock tree   0.000      0.0          0.126      n/a      n/a      n/a
+centre-2     34446f2  global route n/a        n/a          n/a        60751    n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -90,6 +91,10 @@ centre spread, stopped after its global route failed (``outline-3.rst``).
 ``centre-1`` measures the wire of the solver's centre by net group and compares the
 solver with its term posts split by row parity against the netlist before, on the fast
 placement and a global route without repair or clock tree (``centre-1.rst``). Its
+overflow is that of 19 rounds at the reserve of ``grt-4``.
+``centre-2`` narrows port b to the subdiagonal entries, with the cross products' second
+operand held in registers, and gives the matrix writes one load line, and compares it
+with the current RTL and a first attempt on the same trial (``centre-2.rst``). Its
 overflow is that of 19 rounds at the reserve of ``grt-4``.
 ``clock-1`` rebuilds the tree on the placement of ``grt-6`` with a designed trunk of
 inverters from the root to the gates, taps and SRAM drivers, the tree builder below them
