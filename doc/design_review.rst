@@ -191,9 +191,14 @@ Design review
        writes share one load line: on a trial route 0.27 m less guide wire, 26 % less
        overflow and 4 % less wire in the densest window, whose mean usage is still above
        100 % (``centre-2``). Group and member selects made the read wire longer and were
-       taken back. The centre still needs a further cut of its demand.
-     - ``make centre-wire``; runs ``centre-1``, ``centre-2``, ``grt-8`` and ``route-3``
-       (violations by iteration); ``routing`` check
+       taken back. The centre still needs a further cut of its demand. The detailed
+       route of the current RTL before that change (``route-4``) followed ``route-2``:
+       the light global-route reserve puts 37 to 39 % of the wire on met1, where the
+       shorts are, and route-1's heavier reserve, under which its detailed route
+       converged, leaves over 4,000 tracks of overflow on the current placement
+       (``grt-10``).
+     - ``make centre-wire``; runs ``centre-1``, ``centre-2``, ``grt-8``, ``route-3``,
+       ``route-4`` (violations by iteration) and ``grt-10``; ``routing`` check
    * - D2
      - The outline is sized at 25.6 %, a die of 7.66 mm2 against the 5.5 mm2 that 46 %
        of the freeze's 1.19 mm2 of cells gives beside 2.752 mm2 of macros.
