@@ -69,4 +69,11 @@ bench runs, port by port and cycle by cycle::
 
     port_trace: PASS (12 runs as recorded)
 
+``make stage1`` on the database of ``grt-9b``, run later on one thread with the placement
+estimate, gives recurrence stage 1 its 1.0 ns of setup slack at ss, and the density
+around the pivot unit stays well under 55 %::
+
+    PASS stage 1 setup slack at ss: 1.423 ns into 73 registers (at least 1.0 ns kept), placement estimate
+    PASS density within 100 um of the pivot unit: 34.7 % (below 55 %), 1155 x 575 um at 1060 803 um, 5159 pivot cells
+
 Not run: detailed routing, any routed timing, the clock report on routed parasitics.
