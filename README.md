@@ -14,13 +14,13 @@ grey, standard cells blue, soft blockages hatched, pins red).
 
 ## Status
 
-RTL freeze is declared on the RTL of commit `40cb12f` (specification, RTL freeze). Two RTL
-changes have been made since, each with a reason from the design review: the APB slave
-reads `apb_penable` (D7), and the work matrix's term posts are split by the row parity of
-their target (D1). Every port stays cycle-exact against the traces recorded from the
-frozen RTL on every bench run, and bench and coverage pass on commit `a47c7e4`, which
-holds both. Mutants were run on each change (27 of 30 over all modules, 19 of 20 in
-control logic).
+RTL freeze is declared on the RTL of commit `40cb12f` (specification, RTL freeze). Three
+RTL changes have been made since, each with a reason from the design review: the APB
+slave reads `apb_penable` (D7), the work matrix's term posts are split by the row parity
+of their target, and port b reads only the six subdiagonal entries with the cross
+products' other operand held, while all writes share one load line (both D1). Every port
+stays cycle-exact against the traces recorded from the frozen RTL on every bench run, and
+bench, coverage and mutants pass on commit `34446f2`, which holds all three.
 
 The last whole sign-off run is `signoff-1` (commit `27ed244`, `runs/signoff-1.rst`), on the
 routed database of run `route-1` (commit `95807ce`) with the final stage rebuilt, with a
@@ -30,30 +30,31 @@ sent around its overflow, and neither the RTL changes nor the later flow is in a
 database yet. Where the measured column below names a later run, that run's figure is
 on placement or global-route parasitics.
 
-Run `route-2` (commit `b8bbfe5`) routed globally with no overflow, but its detailed route
-stalled at 1,765 violations in the solver's centre. Since then:
+The solver's centre is what keeps the current RTL from a routed database. With the light
+global-route reserve (0.25, 0.2, 0.05 and 0.05 on met1 to met4) the global route has no
+overflow, but every detailed route of it stalls: `route-2`, `route-3` and `route-4`
+(`runs/route-4.rst`) put 37 to 39 % of their wire on met1, where the shorts are, and
+`route-4` had 41,723 violations after five iterations. Route-1's heavier reserve (0.45,
+0.35, 0.1 and 0.1), under which `route-1` converged, leaves over 4,000 tracks of overflow
+on the current placement, and each restart that drops a trunk's wide rule costs another
+17 minutes (`runs/grt-10.rst`). The runs that led here:
 
-- `grt-8` (commit `b119b8c`, `runs/grt-8.rst`) spreads the solver's centre by a partial
-  placement blockage and routes globally with 18 tracks of overflow, but the displaced
-  cells add 1 m of wire, and setup on the routed estimate is -0.742 ns after the stage's
-  repair and -1.993 ns after its 9,711 antenna diodes. The densest 400 x 400 um window
-  moved 330 um east with as much wire as before, so the spread is off by default again.
-  Its detailed route (`route-3`) follows `route-2`'s violation count and is still running.
-- `centre-1` (`runs/centre-1.rst`) measures the centre's wire: 68 % work-matrix reads and
-  19 % writes. The term-post split saves 1,998 cells and 0.3 m of matrix wire but leaves
-  the centre as dense, because four other read ports still reach every entry.
-- `outline-3` (`runs/outline-3.rst`), the third attempt at the mission outline, overflowed
-  global route by 129,225 tracks, so the die-area goal stays open with all three attempts.
-- `clock-1` (`runs/clock-1.rst`) builds a designed trunk and meets 250 ps of skew at every
-  corner on placement parasitics; its insertion at ss is 4.26 ns against 3.0 ns.
-- `grt-9` (commit `19e8f61`, `runs/grt-9.rst`) lays out the current RTL and tree without
-  the spread through global route: no overflow, 13.27 m of wire, setup -0.035 ns on the
-  routed estimate after the stage's repair, skew 223 ps and insertion 4.33 ns at ss. Its
-  antenna diodes took setup to -1.196 ns, so the global route now places jumpers only
-  (-0.408 ns, 1,249 nets left for the repair after detailed routing).
-- `clock-2` rebuilds the tree of `grt-9` with paired trunk stages on the long arms, branch
-  points of four groups and gate parts of 60 sinks: insertion at ss falls from 4.33 to
-  3.76 ns, still over 3.0 ns, and skew is 184 ps at ss on placement parasitics.
+- `grt-8` and `route-3` spread the centre by a placement blockage, which moved the densest
+  window 330 um east with as much wire, so the spread is off (`runs/grt-8.rst`).
+- `centre-1` and `centre-2` measure the centre's wire by net group and lower it in the
+  RTL: the term-post split, then the six-entry port b and the shared load line, which
+  save 1,998 and 1,079 cells and, on a heavy-reserve trial route, 26 % of the overflow, but leave
+  the densest window only 4 % lighter (`runs/centre-2.rst`).
+- `outline-3`, the third attempt at the mission outline, overflowed global route by
+  129,225 tracks, so the die-area goal stays open with all three attempts.
+- `clock-1` and `clock-2` build the designed trunk. On placement parasitics skew is 184 ps
+  at ss and insertion 3.76 ns against 3.0 ns (`runs/clock-2.rst`).
+- `grt-9` lays out the RTL before the last change through global route with no overflow
+  and -0.035 ns of setup on the routed estimate after the stage's repair; jumpers alone
+  took it to -0.408 ns, and recurrence stage 1 keeps 1.423 ns at ss (`runs/grt-9.rst`).
+- `eco-2` patches the functional ECO into the routed database of `route-1` as a stand-in
+  base: 95 cells added, none moved, its netlist proved equal with the enable held at 0,
+  but 889 router violations after its incremental route (`runs/eco-2.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,8 +73,8 @@ stalled at 1,765 violations in the solver's centre. Since then:
 | scan chains | 7 on `clk` within 10 %, 1 on `pclk` | 7 x 1791, 1 x 86 | `grt-4` check |
 | signal layers | met1 to met4 | routed on met1 to met4, 74 router violations left, 147 DRC markers and 7 shorts where two unfinished nets cross SRAMs, 2,070 antenna nets | `signoff-1` |
 | static IR drop | 3 % per rail | 0.060 % on vccd1, 0.047 % on vssd1, at 174.7 mW | `signoff-1` |
-| cells | 345,000 planned, 517,500 allowed | 172,376 (163,600 without buffers and ties); 170,911 after the term-post split | `grt-4`, `centre-1` synthesis |
-| recurrence stage 1 at ss | 1.0 ns of setup slack | 0.871 ns on placement parasitics, 34.6 % density within 100 um of the pivot unit (below 55 %) | `grt-6` tree, `make stage1` |
+| cells | 345,000 planned, 517,500 allowed | 172,376 (163,600 without buffers and ties); 170,862 after the term-post split, 169,783 after port b's change | `grt-4`, `grt-9`, `centre-2` synthesis |
+| recurrence stage 1 at ss | 1.0 ns of setup slack | 1.423 ns on placement parasitics, 34.7 % density within 100 um of the pivot unit (below 55 %) | `grt-9b` database, `make stage1` |
 
 Closed, in run `signoff-1` unless another is named: the function against the reference
 model on every bench run, line and branch coverage (both also on commit `a47c7e4`),
@@ -90,10 +91,12 @@ against the corrected plan of 345,000 (`size`, with the locked limits of this co
 
 Open: the die area and the plan's 46 % starting utilization, which overflowed global
 route in all three attempts (`runs/outline-3.rst`); the solver's centre, where the
-detailed router stalls (`runs/route-2.rst`) and neither the spread nor the term-post
-split has lowered the wire demand (`runs/grt-8.rst`, `runs/centre-1.rst`); setup, hold,
+detailed router stalls with the light reserve and the heavier one overflows global route
+(`runs/route-4.rst`, `runs/grt-10.rst`), and the two RTL changes have lowered the wire
+demand too little (`runs/centre-2.rst`); setup, hold,
 slew and load on a routed database; antennas, where the diodes after the jumpers cost
-1.2 ns of setup on the routed estimate (`runs/grt-9.rst`); the clock tree's insertion at ss, and
+1.2 ns of setup on the routed estimate (`runs/grt-9.rst`); the functional ECO on a routed
+base of the current RTL and its sign-off (`make signoff-eco` has not been run); the clock tree's insertion at ss, and
 the tree on routed parasitics, where the global router dropped the trunk's wide rule on
 congested nets; the sign-off RTL match, fixed in synthesis and not yet laid out; the LVS
 faults, DRC markers and router shorts of `signoff-1` where two unfinished lane nets cross
@@ -111,8 +114,8 @@ It runs the model's tests, `signoff run signoff/seatbf.toml --only
 lock,design,bench,mutants,coverage`, the four-state check (`make xprop`), synthesis
 and the fast global placement (`make ci-place`) with the floorplan and scan check on
 it, `signoff run --early` on the placed database, and the check's fault target
-(`make check-floorplan-fault`). It took 820 s on 2 threads from an empty build folder
-(commit `ea53746`, beside other runs). `make place` runs the full timing-driven placement with its setup
+(`make check-floorplan-fault`). It took 859 s on 2 threads from an empty build folder
+(commit `eff4f15`, beside other runs). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew, insertion, clock-pin
 slew and port-register arrival by corner and mode, `make grt` the global route with its repair, `make route` the detailed route (and, with
 `SKIP_ECO=0`, the timing ECO on extracted parasitics), `make final` the fill and the GDS, `make views` the
