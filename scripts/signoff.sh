@@ -27,15 +27,4 @@ step views make views NUM_CORES=1
 step views-sdc-check make views-sdc-check NUM_CORES=1
 step pin-check make pin-check
 
-wait $command_pid
-command_status=$?
-cat "$log_dir/signoff.step"
-if [ "$command_status" -eq 0 ] && grep -q "^signoff: signoff passed" "$log_dir/signoff.step"; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-fi
-
-echo "signoff: $SECONDS s in all"
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish "$command_pid"

@@ -27,15 +27,4 @@ step eco-count make eco-count
 step eco-equiv make eco-equiv EQUIV_BASE_NETLIST="$results/6_final.v" EQUIV_ECO_NETLIST="$eco_results/6_final.v"
 step scan-shift make scan-shift SCAN_ODB="$eco_results/6_final.odb" VERIF=build/verif_eco VERIF_THREADS=1
 
-wait $command_pid
-command_status=$?
-cat "$log_dir/signoff.step"
-if [ "$command_status" -eq 0 ] && grep -q "^signoff-eco: signoff passed" "$log_dir/signoff.step"; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-fi
-
-echo "signoff-eco: $SECONDS s in all"
-echo "signoff-eco: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish "$command_pid"

@@ -16,3 +16,19 @@ step() {
     tail -n 40 "$log_dir/$name.log"
   fi
 }
+
+# the sign-off command's step, run in the background, counts once it ends; then the totals
+finish() {
+  local command_pid=$1
+  wait "$command_pid"
+  local command_status=$?
+  cat "$log_dir/signoff.step"
+  if [ "$command_status" -eq 0 ] && grep -q "^$prefix: signoff passed" "$log_dir/signoff.step"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  echo "$prefix: $SECONDS s in all"
+  echo "$prefix: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}
