@@ -3,6 +3,19 @@
 # -0.742 to -1.993 ns in grt-8 and from -0.035 to -1.196 ns in grt-9, so what is left goes to the repair on
 # the routed wire after detailed routing
 repair_antennas -iterations 1 -ratio_margin 20 -jumper_only -allow_congestion
+
+# a jumper lengthens its net, and in grt-12 one left a buf_2 at 0.26 pF with 1.9 ns of slew and setup at
+# -1.344 ns, so slew, load and setup are repaired once more on the jumpered route
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
@@ -13,4 +26,14 @@ foreach corner {slow fast} {
   utl::info FLW 940 [format "%s corner: setup wns %.3f ns, tns %.1f ns, hold wns %.3f ns, tns %.2f ns" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+
+# the trunk's wide rule back on its nets for the detailed route (see grt.tcl)
+if {[llength $::trunk_ndr_nets]} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clk_trunk]
+  foreach name $::trunk_ndr_nets {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  utl::info FLW 944 "trunk rule back on [llength $::trunk_ndr_nets] nets for the detailed route"
 }

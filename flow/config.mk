@@ -69,8 +69,15 @@ export GND_NETS_VOLTAGES =
 export SKIP_REPORT_METRICS = 1
 
 # placement
-# a little above the utilization, so that the cells spread over the whole core and not only where they are pulled
-export PLACE_DENSITY ?= 0.35
+# one free site on each side of every cell, in both placements: the detailed routes of the current RTL
+# stalled on met1 shorts and spacing at the cell pins of the solver centre, where cells abut
+# (route-4: 24,318 met1 shorts and 7,984 met1 spacing markers at its fifth iteration)
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
+# a little above the utilization with the padding (about 36 % of the cell area), so that the cells spread over
+# the whole core and not only where they are pulled; 0.42 holds the cells without their padding to about 31 %
+# where the placement is densest, against 35 % before the padding
+export PLACE_DENSITY ?= 0.42
 export GPL_TIMING_DRIVEN ?= 1
 # the routability pass saw half the tiles, those over the SRAMs, as overflowed and never converged
 export GPL_ROUTABILITY_DRIVEN ?= 0
@@ -103,10 +110,15 @@ export HOLD_SLACK_MARGIN = 0.15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/grt.tcl
-# reserve on met1 to met4 for the detailed router. On the spread placement of the solver centre, 0.45, 0.35,
-# 0.1 and 0.1 left 12,941 tracks of overflow and 16.89 m of wire (grt-7), and 0.25, 0.2, 0.05 and 0.05 left 18
-# and 14.50 m (grt-8); the detailed router takes the rest on the real tracks
-export GRT_LAYER_ADJUSTMENTS ?= 0.25 0.2 0.05 0.05
+# reserve on met1 to met4 for the detailed router. With 0.25, 0.2, 0.05 and 0.05 the global route has no
+# overflow, but it puts 37 to 39 % of the wire on met1 and every detailed route of it stalled (route-2 to
+# route-4); with 0.45, 0.35, 0.1 and 0.1 route-1 put 30 % there and converged, from 1,419 tracks of overflow
+# that the detailed router took on the real tracks
+export GRT_LAYER_ADJUSTMENTS ?= 0.45 0.35 0.1 0.1
+# 1 takes the trunk's wide rule off its nets for the global route and puts it back before the detailed
+# route: with the rule on, each leftover overflow made the global router drop it from one net and start
+# its rounds again, 17 minutes each (GRT-0273, grt-10)
+export GRT_TRUNK_NDR_AFTER ?= 1
 # what overflow is left at the west mouth of the middle band goes to the detailed router, which has the real tracks
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # the stage's own repair fixes the slew and setup that the routed estimate shows; its legalization gets a

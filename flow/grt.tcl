@@ -6,6 +6,24 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# the trunk's wide rule is taken off for the global route and put back by the hook after it (antenna.tcl),
+# since the global router drops it one net at a time on overflow and starts its rounds again (see the
+# configuration); the detailed router then routes the trunk wide within the guides
+set ::trunk_ndr_nets {}
+if {$::env(GRT_TRUNK_NDR_AFTER)} {
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clk_trunk"} {
+      lappend ::trunk_ndr_nets [$net getName]
+      $net setNonDefaultRule NULL
+    }
+  }
+  if {![llength $::trunk_ndr_nets]} {
+    utl::error FLW 943 "no net carries the trunk rule clk_trunk"
+  }
+  utl::info FLW 942 "trunk rule off [llength $::trunk_ndr_nets] nets for the global route"
+}
+
 # the stage's incremental routes after the main one would stop on the overflow that the main route
 # leaves to the detailed router, so they are run with the same allowance
 if {[info commands stock_global_route] eq ""} {
