@@ -38,6 +38,7 @@ clock-2      6a3f732  clock tree   -0.149     -0.1         0.150      n/a      n
 eco-2        aadcddd  ECO layout   n/a        n/a          n/a        n/a      889      n/a
 route-4      7bd96f6  detail route n/a        n/a          n/a        0        41723    n/a
 grt-10       44f7b49  global route n/a        n/a          n/a        4265     n/a      n/a
+grt-12       dfc55d7  global route -1.344     n/a          n/a        22       n/a      n/a
 grt-11       44f7b49  global route n/a        n/a          n/a        22790    n/a      n/a
 centre-2     34446f2  global route n/a        n/a          n/a        60751    n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
@@ -124,3 +125,6 @@ track of ``route-2`` (``route-4.rst``); its DRC figure is the router's violation
 ``grt-10`` and ``grt-11`` repeat the global route of ``grt-9`` with heavier reserves on
 met1 and met2, given on the command line, and were stopped with the overflow shown
 (``grt-10.rst``).
+``grt-12`` is the global route stage on the tree of ``clock-2`` with the light reserve; its
+slack is on the routed estimate after the layer jumpers, and its figures were copied from
+a log that was lost with the machine (``grt-12.rst``).
