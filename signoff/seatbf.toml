@@ -85,3 +85,8 @@ reason = "scan flops and chains are added by the flow after synthesis"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every transfer is a whole word, so the two low address bits are not decoded"
+
+[[allow]]
+what = "drivers"
+names = ["clk_root", "clk_trunk_*"]
+reason = "the clock root and every trunk stage on an arm over 500 um are two cells in parallel on the same input and output nets, for twice the drive on the long trunk wire"
