@@ -69,15 +69,13 @@ export GND_NETS_VOLTAGES =
 export SKIP_REPORT_METRICS = 1
 
 # placement
-# one free site on each side of every cell, in both placements: the detailed routes of the current RTL
-# stalled on met1 shorts and spacing at the cell pins of the solver centre, where cells abut
-# (route-4: 24,318 met1 shorts and 7,984 met1 spacing markers at its fifth iteration)
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
-# a little above the utilization with the padding (about 36 % of the cell area), so that the cells spread over
-# the whole core and not only where they are pulled; 0.42 holds the cells without their padding to about 31 %
-# where the placement is densest, against 35 % before the padding
-export PLACE_DENSITY ?= 0.42
+# no padding beside the cells: one site on each side (with a density of 0.42) was meant to free the pins of
+# the solver centre, where the detailed routes stalled on met1 shorts, but it spread the placement to 8.51 m of
+# wire against 7.94 m, and the global route's overflow rose to 7,328 tracks after 25 rounds against 538 (run grt-13)
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 0
+# a little above the utilization, so that the cells spread over the whole core and not only where they are pulled
+export PLACE_DENSITY ?= 0.35
 export GPL_TIMING_DRIVEN ?= 1
 # the routability pass saw half the tiles, those over the SRAMs, as overflowed and never converged
 export GPL_ROUTABILITY_DRIVEN ?= 0
