@@ -39,6 +39,7 @@ eco-2        aadcddd  ECO layout   n/a        n/a          n/a        n/a      8
 route-4      7bd96f6  detail route n/a        n/a          n/a        0        41723    n/a
 grt-10       44f7b49  global route n/a        n/a          n/a        4265     n/a      n/a
 grt-12       dfc55d7  global route -1.344     n/a          n/a        22       n/a      n/a
+grt-13       52ee0ac  global route n/a        n/a          n/a        7328     n/a      n/a
 grt-11       44f7b49  global route n/a        n/a          n/a        22790    n/a      n/a
 centre-2     34446f2  global route n/a        n/a          n/a        60751    n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
@@ -128,3 +129,5 @@ met1 and met2, given on the command line, and were stopped with the overflow sho
 ``grt-12`` is the global route stage on the tree of ``clock-2`` with the light reserve; its
 slack is on the routed estimate after the layer jumpers, and its figures were copied from
 a log that was lost with the machine (``grt-12.rst``).
+``grt-13`` places with one site of padding beside every cell and was stopped after 25
+rounds of the global route with the overflow shown (``grt-13.rst``).
