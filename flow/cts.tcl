@@ -261,6 +261,7 @@ detailed_placement
 
 # branch chains
 set rounds 6
+set targets [dict create]
 set chained [dict create]
 set chain_cells [dict create]
 for {set round 0} {$round < $rounds} {incr round} {
@@ -272,6 +273,13 @@ for {set round 0} {$round < $rounds} {incr round} {
     set port_padded 0
     set found [branches $port]
     set latest [tcl::mathfunc::max {*}[lmap branch $found {lindex $branch 2}]]
+
+    # every round pads to the latest mean of the first one. Chasing each round's new latest took the
+    # latest branch 0.11 ns higher over six rounds, through branches that the chains beside them had slowed.
+    if {![dict exists $targets $port]} {
+      dict set targets $port $latest
+    }
+    set target [dict get $targets $port]
 
     # calibration on the chains of the previous round
     set firsts {}
@@ -298,7 +306,7 @@ for {set round 0} {$round < $rounds} {incr round} {
       lassign $branch inst iterm mean
       set had [dict exists $chain_cells $inst]
       set share [expr {$round == 0 ? 0.8 : ($round == $rounds - 1 ? "nearest" : 1.0)}]
-      set count [cells_for [expr {$latest - $mean}] $share $had]
+      set count [cells_for [expr {$target - $mean}] $share $had]
       if {$count < 1} continue
       delay_chain $port $iterm $count
       dict set chained $inst [list $mean $count $had]
@@ -306,8 +314,8 @@ for {set round 0} {$round < $rounds} {incr round} {
       incr port_padded
     }
     incr padded $port_padded
-    utl::info FLW 937 [format "%s round %d: %d branches, latest mean %.3f ns, %d delayed, cells of %.3f then %.3f ns" \
-      $port $round [llength $found] $latest $port_padded $::chain_first $::chain_next]
+    utl::info FLW 937 [format "%s round %d: %d branches, latest mean %.3f ns, target %.3f ns, %d delayed, cells of %.3f then %.3f ns" \
+      $port $round [llength $found] $latest $target $port_padded $::chain_first $::chain_next]
   }
   if {$padded == 0} break
   detailed_placement

@@ -247,13 +247,15 @@ repair_design
 # clk_root drives the gates, taps and SRAM drivers through clkinv_16 stages. At each branch point the inputs
 # are halved twice, and each of the four groups is reached from the median of the driver and the groups'
 # centroids. An arm longer than 1.1 mm is divided evenly between stages, and a stage whose arm is longer
-# than 500 um is a pair of clkinv_16 in parallel. Each hub drives at most 24 inputs within 800 um, and is a
-# clkinv_16 or a clkbuf_16, whichever gives the path an even number of inversions.
+# than 250 um is a pair of clkinv_16 in parallel. A hub group holds at most 24 inputs within 800 um, and
+# gets one hub for every 8 of them, a clkinv_16 or a clkbuf_16, whichever gives the path an even number
+# of inversions.
 set ::trunk_segment [expr {1100 * $dbu}]
-set ::trunk_pair [expr {500 * $dbu}]
+set ::trunk_pair [expr {250 * $dbu}]
 set ::trunk_ways 2
 set ::trunk_hub_inputs 24
 set ::trunk_hub_span [expr {800 * $dbu}]
+set ::trunk_hub_loads 8
 set ::trunk_count 0
 set ::trunk_nets {}
 set ::trunk_cells {}
@@ -332,6 +334,9 @@ proc groups {loads depth} {
 
 # next point of the trunk towards a set of inputs: their hub, or the branch point at the median of the
 # driver and the groups' centroids
+# the median alone can lie behind the driver as seen from its farthest group, so the point is held within
+# the box between the driver and the centroid of the group that reaches farthest, and the latest path does
+# not turn back
 proc next_point {x y loads} {
   if {[hub_fits $loads]} {
     return [list {*}[centroid $loads] {}]
@@ -339,12 +344,21 @@ proc next_point {x y loads} {
   set parts [groups $loads $::trunk_ways]
   set xs [list $x]
   set ys [list $y]
+  set far_reach -1
   foreach part $parts {
     lassign [centroid $part] cx cy
     lappend xs $cx
     lappend ys $cy
+    set reach [tcl::mathfunc::max {*}[lmap load $part {expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}}]]
+    if {$reach > $far_reach} {
+      set far_reach $reach
+      set fx $cx
+      set fy $cy
+    }
   }
-  return [list [median_of $xs] [median_of $ys] $parts]
+  set bx [expr {min(max([median_of $xs], min($x, $fx)), max($x, $fx))}]
+  set by [expr {min(max([median_of $ys], min($y, $fy)), max($y, $fy))}]
+  return [list $bx $by $parts]
 }
 
 # arm of a stage at x y, as one step of an evenly divided path to its next point
@@ -366,9 +380,11 @@ proc grow {net x y inverted loads} {
     set step [expr {1.0 / ceil(double($distance) / $::trunk_segment)}]
     stage $net [expr {int($x + $step * ($bx - $x))}] [expr {int($y + $step * ($by - $y))}] $inverted $loads
   } elseif {[llength $parts] == 0} {
-    set out [trunk_cell [expr {$inverted ? "clkinv_16" : "clkbuf_16"}] $net $bx $by]
-    foreach load $loads {
-      [lindex $load 0] connect $out
+    foreach hub_part [split_sinks $loads $::trunk_hub_loads $::trunk_hub_span] {
+      set out [trunk_cell [expr {$inverted ? "clkinv_16" : "clkbuf_16"}] $net {*}[centroid $hub_part]]
+      foreach load $hub_part {
+        [lindex $load 0] connect $out
+      }
     }
   } else {
     foreach part $parts {
