@@ -85,3 +85,8 @@ reason = "scan flops and chains are added by the flow after synthesis"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every transfer is a whole word, so the two low address bits are not decoded"
+
+[[allow]]
+what = "drivers"
+names = ["clk_root_pair", "clk_trunk_*_pair"]
+reason = "the clock root and each trunk arm over 250 um are driven by two equal cells on the same input and output nets, which switch together"
