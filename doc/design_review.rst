@@ -222,10 +222,13 @@ Design review
        insertion is 4.26 ns at ss against 3.0 ns (``clock-1``). Paired ``clkinv_16``
        stages on the long arms, branch points of four groups and gate parts of 60 sinks
        bring insertion to 3.76 ns at ss with skew of 184, 171 and 155 ps (``clock-2``),
-       still 0.76 ns over the target. The global router drops the wide rule on congested
-       trunk nets, and neither tree is yet in a routed run.
-     - ``clocks`` check; clock report at every corner and mode; runs ``clock-1`` and
-       ``clock-2``
+       still 0.76 ns over the target. On the current placement, branch points held towards
+       the farthest group, a hub for every eight inputs and chains padded to the first
+       round's latest take it from 3.78 to 3.43 ns with skew of 222, 150 and 138 ps
+       (``clock-3``), 0.43 ns over. The global router drops the wide rule on congested
+       trunk nets, and no tree is yet in a routed run.
+     - ``clocks`` check; clock report at every corner and mode; runs ``clock-1`` to
+       ``clock-3``
    * - D4
      - Signal wires of two unfinished lane nets cross ``u_cov_bank0`` and ``u_cov_bank3``
        on met1 to met3 and give 147 DRC markers, 638 LVS faults and 7 shorts.

@@ -41,6 +41,7 @@ grt-10       44f7b49  global route n/a        n/a          n/a        4265     n
 grt-12       dfc55d7  global route -1.344     n/a          n/a        22       n/a      n/a
 grt-11       44f7b49  global route n/a        n/a          n/a        22790    n/a      n/a
 centre-2     34446f2  global route n/a        n/a          n/a        60751    n/a      n/a
+clock-3      42807f7  clock tree   0.004      0.0          0.150      n/a      n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -128,3 +129,7 @@ met1 and met2, given on the command line, and were stopped with the overflow sho
 ``grt-12`` is the global route stage on the tree of ``clock-2`` with the light reserve; its
 slack is on the routed estimate after the layer jumpers, and its figures were copied from
 a log that was lost with the machine (``grt-12.rst``).
+``clock-3`` rebuilds the tree on the placement of commit 52ee0ac with branch points held
+towards the farthest group, pairs on arms over 250 um, a hub for every eight inputs and the
+chains padded to the first round's latest mean (``clock-3.rst``). Its slack and hold are the
+repair's own after the tree, on placement parasitics.
