@@ -89,4 +89,4 @@ reason = "every transfer is a whole word, so the two low address bits are not de
 [[allow]]
 what = "drivers"
 names = ["clk_root", "clk_trunk_*"]
-reason = "the clock root and every trunk stage on an arm over 500 um are two cells in parallel on the same input and output nets, for twice the drive on the long trunk wire"
+reason = "the clock root and the trunk stages on the long arms are two equal cells on the same input and output nets, which switch together, for twice the drive on the long trunk wire"
