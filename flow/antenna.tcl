@@ -5,14 +5,15 @@
 repair_antennas -iterations 1 -ratio_margin 20 -jumper_only -allow_congestion
 
 # a jumper lengthens its net, and in grt-12 one left a buf_2 at 0.26 pF with 1.9 ns of slew and setup at
-# -1.344 ns, so slew, load and setup are repaired once more on the jumpered route
+# -1.344 ns, so slew, load and setup are repaired once more on the jumpered route. The setup repair takes the
+# worst tenth of the failing endpoints only, since the stage's own repair has already been through all of them
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing_helper -setup
+repair_timing_helper -setup -repair_tns 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
