@@ -178,9 +178,10 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(RESULTS)/4_cts.odb
 
 # global routing alone, then the full route
-GRT_SETTINGS = $(foreach v,MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_TRUNK_NDR_AFTER CELL_PAD_IN_SITES_DETAIL_PLACEMENT GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR TNS_END_PERCENT,$(v)=$($(v)))
+GRT_SETTINGS = $(foreach v,MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_TRUNK_NDR_AFTER GRT_CLOCK_FIRST CELL_PAD_IN_SITES_DETAIL_PLACEMENT GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR TNS_END_PERCENT,$(v)=$($(v)))
 $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
-	@$(STAMP) $@ '$(GRT_SETTINGS)' $(RESULTS)/4_cts.odb flow/grt.tcl flow/antenna.tcl flow/padding.tcl
+	@$(STAMP) $@ '$(GRT_SETTINGS)' $(RESULTS)/4_cts.odb flow/grt.tcl flow/antenna.tcl flow/padding.tcl \
+	  flow/clock_route.tcl flow/merge_guides.py
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	$(ORFS) do-grt

@@ -117,6 +117,8 @@ export GRT_LAYER_ADJUSTMENTS ?= 0.45 0.35 0.1 0.1
 # route: with the rule on, each leftover overflow made the global router drop it from one net and start
 # its rounds again, 17 minutes each (GRT-0273, grt-10)
 export GRT_TRUNK_NDR_AFTER ?= 1
+# 1 routes the clock nets alone first and gives them those guides in the main route (see grt.tcl)
+export GRT_CLOCK_FIRST ?= 1
 # 50 rounds of rip-up, since under the heavier reserve the overflow still fell from 538 to 253 between rounds 25
 # and 30 (grt-14); what is left goes to the detailed router, which has the real tracks
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -allow_congestion
