@@ -9,8 +9,10 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
 # the trunk's wide rule is taken off for the global route and put back by the hook after it (antenna.tcl),
 # since the global router drops it one net at a time on overflow and starts its rounds again (see the
 # configuration); the detailed router then routes the trunk wide within the guides
+# the ECO stage sources this file on a routed database, where both steps below stay off
+set routed [grt::have_routes]
 set ::trunk_ndr_nets {}
-if {$::env(GRT_TRUNK_NDR_AFTER)} {
+if {$::env(GRT_TRUNK_NDR_AFTER) && !$routed} {
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL" && [$rule getName] eq "clk_trunk"} {
@@ -30,7 +32,7 @@ if {$::env(GRT_TRUNK_NDR_AFTER)} {
 # tree by up to 1.8 ns. The clock nets are therefore routed on an empty grid in a session of their own,
 # and their guides replace those of the main route before the stage's repair
 set ::clock_guides ""
-if {$::env(GRT_CLOCK_FIRST)} {
+if {$::env(GRT_CLOCK_FIRST) && !$routed} {
   set clock_odb $::env(RESULTS_DIR)/5_0_clock_route.odb
   set ::clock_guides $::env(RESULTS_DIR)/5_0_clock.guide
   write_db $clock_odb
