@@ -20,6 +20,18 @@ global_route -end_incremental -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
+# the clock nets take the guides of their own route (see grt.tcl). This is done last, because the resizer
+# cannot build some nets' trees from guides read back from a file (RSZ-0074), so the stage's repair still
+# sees the main route's clock
+if {$::clock_guides ne ""} {
+  set main_guides $::env(RESULTS_DIR)/5_0_main.guide
+  set merged_guides $::env(RESULTS_DIR)/5_0_merged.guide
+  write_guides $main_guides
+  exec python3 flow/merge_guides.py $main_guides $::clock_guides $merged_guides >@ stdout 2>@ stderr
+  read_guides $merged_guides
+  file delete $main_guides $merged_guides
+}
+
 # slack by corner on the routed estimate
 estimate_parasitics -global_routing
 foreach corner {slow fast} {

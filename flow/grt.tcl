@@ -30,7 +30,7 @@ if {$::env(GRT_TRUNK_NDR_AFTER) && !$routed} {
 # under the heavier reserve the rounds of rip-up sent trunk nets round the solver centre (in grt-14
 # clk_trunk_0 took 8.5 mm of guide for 965 um between its pins), which delayed whole branches of the
 # tree by up to 1.8 ns. The clock nets are therefore routed on an empty grid in a session of their own,
-# and their guides replace those of the main route before the stage's repair
+# and the hook after the stage gives them those guides (antenna.tcl)
 set ::clock_guides ""
 if {$::env(GRT_CLOCK_FIRST) && !$routed} {
   set clock_odb $::env(RESULTS_DIR)/5_0_clock_route.odb
@@ -50,15 +50,6 @@ if {[info commands stock_global_route] eq ""} {
       lappend args -allow_congestion
     }
     stock_global_route {*}$args
-    if {$::clock_guides ne "" && "-start_incremental" ni $args && "-end_incremental" ni $args} {
-      set main_guides $::env(RESULTS_DIR)/5_0_main.guide
-      set merged_guides $::env(RESULTS_DIR)/5_0_merged.guide
-      write_guides $main_guides
-      exec python3 flow/merge_guides.py $main_guides $::clock_guides $merged_guides >@ stdout 2>@ stderr
-      read_guides $merged_guides
-      file delete $main_guides $merged_guides
-      set ::clock_guides ""
-    }
   }
 }
 
