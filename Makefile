@@ -191,10 +191,12 @@ grt: $(RESULTS)/5_1_grt.odb
 
 ROUTE_SETTINGS = $(foreach v,ROUTE_CORES DETAILED_ROUTE_END_ITERATION SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT,$(v)=$($(v)))
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
-	@$(STAMP) $@ '$(ROUTE_SETTINGS)' $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
+	@$(STAMP) $@ '$(ROUTE_SETTINGS)' $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/antenna_drt.tcl
 
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/antenna_drt.tcl RUN_LOG_NAME_STEM=5_2_antenna run
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell
 
 # timing repair on extracted parasitics, and the router again on what it changed
 $(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE

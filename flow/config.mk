@@ -135,8 +135,10 @@ export DETAILED_ROUTE_END_ITERATION = 25
 # 1 takes the detailed route as it is, without the timing ECO on extracted parasitics, which has run only on
 # a small trial block and would add about an hour to the flow
 export SKIP_ECO ?= 1
-# antennas left on the routed wire are repaired before fill, each round followed by the router again
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+# antennas left on the routed wire are repaired before fill by a stage of its own (flow/antenna_drt.tcl), each
+# round followed by the router again and saved, since the stock rounds inside the routing stage stopped on a
+# global-route heap underflow and lost the whole detailed route (route-5)
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # final

@@ -97,7 +97,21 @@ global_route -end_incremental
 # the router also revisits what the first detailed route left
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+
+# the trunk's wide rule is off while diodes go in (see antenna_drt.tcl)
+set rule [$block findNonDefaultRule clk_trunk]
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {$rule ne "NULL" && [$net getNonDefaultRule] eq $rule} {
+    lappend trunk_nets $net
+    $net setNonDefaultRule NULL
+  }
+}
+set inserted [repair_antennas]
+foreach net $trunk_nets {
+  $net setNonDefaultRule $rule
+}
+if {$inserted} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
