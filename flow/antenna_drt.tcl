@@ -8,7 +8,7 @@ file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route
 set rule [$block findNonDefaultRule clk_trunk]
 set trunk_nets {}
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq $rule} {
+  if {$rule ne "NULL" && [$net getNonDefaultRule] eq $rule} {
     lappend trunk_nets $net
   }
 }
