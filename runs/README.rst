@@ -41,6 +41,7 @@ grt-10       44f7b49  global route n/a        n/a          n/a        4265     n
 grt-12       dfc55d7  global route -1.344     n/a          n/a        22       n/a      n/a
 grt-13       52ee0ac  global route n/a        n/a          n/a        7328     n/a      n/a
 grt-14       3fdc08a  global route -0.898     -607.8       -0.014     234      n/a      n/a
+route-5      3fdc08a  detail route n/a        n/a          n/a        234      0        n/a
 grt-11       44f7b49  global route n/a        n/a          n/a        22790    n/a      n/a
 centre-2     34446f2  global route n/a        n/a          n/a        60751    n/a      n/a
 clock-3      42807f7  clock tree   0.004      0.0          0.150      n/a      n/a      n/a
@@ -140,3 +141,6 @@ repair's own after the tree, on placement parasitics.
 ``grt-14`` routes the current RTL globally under route-1's reserve with the trunk rule off;
 its slack is the stage's own at its end, before the clock nets' guides were replaced
 (``grt-14.rst``).
+``route-5`` is the detailed route of ``grt-14`` with the clock nets' own guides; its DRC
+figure is the router's violations at its last iteration, before the antenna round that
+lost the database (``route-5.rst``).
