@@ -195,10 +195,15 @@ Design review
        route of the current RTL before that change (``route-4``) followed ``route-2``:
        the light global-route reserve puts 37 to 39 % of the wire on met1, where the
        shorts are, and route-1's heavier reserve, under which its detailed route
-       converged, leaves over 4,000 tracks of overflow on the current placement
-       (``grt-10``).
+       converged, leaves over 4,000 tracks of overflow on the placement of ``grt-10``.
+       On a new placement of the current RTL, with the trunk's wide rule off during the
+       global route, that reserve leaves 234 tracks after 30 rounds (``grt-14``), and the
+       detailed route converges to zero violations in 17 iterations with 30 % of the
+       wire on met1 (``route-5``). Padding beside every cell spread the wire 7 % and made
+       the global route overflow four to seven times as much (``grt-13``), so it is off.
      - ``make centre-wire``; runs ``centre-1``, ``centre-2``, ``grt-8``, ``route-3``,
-       ``route-4`` (violations by iteration) and ``grt-10``; ``routing`` check
+       ``route-4`` (violations by iteration), ``grt-10``, ``grt-13``, ``grt-14`` and
+       ``route-5``; ``routing`` check
    * - D2
      - The outline is sized at 25.6 %, a die of 7.66 mm2 against the 5.5 mm2 that 46 %
        of the freeze's 1.19 mm2 of cells gives beside 2.752 mm2 of macros.
@@ -225,8 +230,12 @@ Design review
        still 0.76 ns over the target. On the current placement, branch points held towards
        the farthest group, a hub for every eight inputs and chains padded to the first
        round's latest take it from 3.78 to 3.43 ns with skew of 222, 150 and 138 ps
-       (``clock-3``), 0.43 ns over. The global router drops the wide rule on congested
-       trunk nets, and no tree is yet in a routed run.
+       (``clock-3``), 0.43 ns over. Under the heavier reserve the global route's rounds
+       of rip-up sent trunk nets round the solver centre (8.5 mm of guide for 965 um),
+       which delayed branches by up to 1.8 ns on the routed estimate. The clock nets are
+       now routed alone first and keep those guides into the detailed route, which took
+       setup on the routed estimate from -0.898 to -0.477 ns (``grt-14``). No tree has yet
+       been timed on routed parasitics.
      - ``clocks`` check; clock report at every corner and mode; runs ``clock-1`` to
        ``clock-3``
    * - D4
@@ -248,8 +257,11 @@ Design review
      - Layer jumpers first, then diodes only where a jumper did not serve. The diodes
        still took setup from -0.742 to -1.993 ns in ``grt-8`` and from -0.035 to
        -1.196 ns in ``grt-9``, so the global route's round now places jumpers only, and
-       the rest is repaired on the routed wire after detailed routing, ahead of fill.
-     - ``antenna`` and ``slack`` checks; runs ``grt-8`` and ``grt-9``
+       the rest is repaired on the routed wire after detailed routing, ahead of fill. On
+       the routed wire of ``route-5`` the stock round placed 6,817 diodes for 1,998
+       violations, and its second round stopped the stage on a global-route heap
+       underflow. The rounds now run in a stage of their own that saves each round.
+     - ``antenna`` and ``slack`` checks; runs ``grt-8``, ``grt-9`` and ``route-5``
    * - D6
      - 172,376 cells with two lanes, 4.5 times the statement of work's estimate, the
        solver alone 86,227.
