@@ -30,28 +30,32 @@ sent around its overflow, and neither the RTL changes nor the later flow is in a
 database yet. Where the measured column below names a later run, that run's figure is
 on placement or global-route parasitics.
 
-The solver's centre is what keeps the current RTL from a routed database. With the light
-global-route reserve (0.25, 0.2, 0.05 and 0.05 on met1 to met4) the global route has no
-overflow, but every detailed route of it stalls: `route-2`, `route-3` and `route-4`
-(`runs/route-4.rst`) put 37 to 39 % of their wire on met1, where the shorts are, and
-`route-4` had 41,723 violations after five iterations. Route-1's heavier reserve (0.45,
-0.35, 0.1 and 0.1), under which `route-1` converged, leaves over 4,000 tracks of overflow
-on the current placement, and each restart that drops a trunk's wide rule costs another
-17 minutes (`runs/grt-10.rst`). The runs that led here:
+The current RTL now routes in detail. Under route-1's heavier global-route reserve (0.45,
+0.35, 0.1 and 0.1 on met1 to met4), with the trunk's wide rule off during the global route,
+a new placement of the current RTL routes globally with 234 tracks of overflow (`grt-14`),
+and its detailed route converges to zero violations in 17 iterations and 62 minutes, with
+30 % of the wire on met1 (`route-5`, `runs/route-5.rst`). The stock antenna round inside
+the routing stage then stopped on a global-route heap underflow and lost that database, so
+the route was started again, and the antenna rounds now run in a stage of their own. No
+routed database of the current RTL has yet been through sign-off. The runs that led here:
 
-- `grt-8` and `route-3` spread the centre by a placement blockage, which moved the densest
-  window 330 um east with as much wire, so the spread is off (`runs/grt-8.rst`).
+- `route-2` to `route-4` stalled with the light reserve (0.25, 0.2, 0.05 and 0.05), which
+  puts 37 to 39 % of the wire on met1, where the shorts are (`runs/route-4.rst`).
+- `grt-13` tried one site of padding beside every cell against the pin shorts; it spread
+  the wire 7 % and the global route overflowed four to seven times as much, so it is off.
+- `grt-14` found that the global route's rounds of rip-up sent clock trunk nets round the
+  solver centre (8.5 mm of guide for 965 um), which cost up to 1.8 ns of clock latency on
+  the routed estimate. The clock nets are now routed alone first and keep their own guides
+  into the detailed route, which took setup on the routed estimate from -0.898 to -0.477 ns
+  (`runs/grt-14.rst`).
 - `centre-1` and `centre-2` measure the centre's wire by net group and lower it in the
   RTL: the term-post split, then the six-entry port b and the shared load line, which
-  save 1,998 and 1,079 cells and, on a heavy-reserve trial route, 26 % of the overflow, but leave
-  the densest window only 4 % lighter (`runs/centre-2.rst`).
+  save 1,998 and 1,079 cells (`runs/centre-2.rst`).
 - `outline-3`, the third attempt at the mission outline, overflowed global route by
   129,225 tracks, so the die-area goal stays open with all three attempts.
-- `clock-1` and `clock-2` build the designed trunk. On placement parasitics skew is 184 ps
-  at ss and insertion 3.76 ns against 3.0 ns (`runs/clock-2.rst`).
-- `grt-9` lays out the RTL before the last change through global route with no overflow
-  and -0.035 ns of setup on the routed estimate after the stage's repair; jumpers alone
-  took it to -0.408 ns, and recurrence stage 1 keeps 1.423 ns at ss (`runs/grt-9.rst`).
+- `clock-1` to `clock-3` build the designed trunk. On placement parasitics `clock-3` has
+  skew of 222 ps at ss and insertion of 3.43 ns against 3.0 ns (`runs/clock-3.rst`).
+  `route-5` still has the tree of `clock-2`.
 - `eco-2` patches the functional ECO into the routed database of `route-1` as a stand-in
   base: 95 cells added, none moved, its netlist proved equal with the enable held at 0,
   but 889 router violations after its incremental route (`runs/eco-2.rst`).
@@ -61,8 +65,8 @@ on the current placement, and each restart that drops a trunk's wide rule costs 
 | core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | -15.164 ns on the routed database of `route-1`; -0.847 ns on the routed estimate of `route-2` | `signoff-1`, `route-2` |
 | APB clock, 0.6 ns | 20 ns, setup met | met placed | `grt-4` |
 | hold, 50 ps | met | -1.266 ns at ss, -0.455 ns at ff on the routed database; met on the routed estimate of `route-2` | `signoff-1`, `route-2` |
-| clock skew, `clk` | 250 ps | 184 ps at ss, 171 ps at tt, 155 ps at ff on placement parasitics; 1635 ps at ss on the routed `route-1` | `clock-2`, `signoff-1` clock reports |
-| clock insertion, `clk` | 3.0 ns at ss | 3.757 ns at ss, 1.572 ns at ff on placement parasitics | `clock-2` clock report |
+| clock skew, `clk` | 250 ps | 222 ps at ss, 150 ps at tt, 138 ps at ff on placement parasitics; 1635 ps at ss on the routed `route-1` | `clock-3`, `signoff-1` clock reports |
+| clock insertion, `clk` | 3.0 ns at ss | 3.431 ns at ss, 1.423 ns at ff on placement parasitics | `clock-3` clock report |
 | snapshot spacing | 18 cycles | 18 | bench `workload` |
 | gap solve time | 720 cycles or less | 713 | bench `workload` |
 | beam latency | exactly 22 cycles | 22 on every sample | bench `workload` |
@@ -71,7 +75,7 @@ on the current placement, and each restart that drops a trunk's wide rule costs 
 | outline | about 2:1 | core 3876.4 x 1944.8 um | `grt-4` |
 | pin edges | west, east, south | 194 W, 53 E, 103 S | `grt-4` check |
 | scan chains | 7 on `clk` within 10 %, 1 on `pclk` | 7 x 1791, 1 x 86 | `grt-4` check |
-| signal layers | met1 to met4 | routed on met1 to met4, 74 router violations left, 147 DRC markers and 7 shorts where two unfinished nets cross SRAMs, 2,070 antenna nets | `signoff-1` |
+| signal layers | met1 to met4 | routed on met1 to met4, 74 router violations left, 147 DRC markers and 7 shorts where two unfinished nets cross SRAMs, 2,070 antenna nets; the current RTL routed to zero router violations, database lost in the antenna round | `signoff-1`, `route-5` |
 | static IR drop | 3 % per rail | 0.060 % on vccd1, 0.047 % on vssd1, at 174.7 mW | `signoff-1` |
 | cells | 345,000 planned, 517,500 allowed | 172,376 (163,600 without buffers and ties); 170,862 after the term-post split, 169,783 after port b's change | `grt-4`, `grt-9`, `centre-2` synthesis |
 | recurrence stage 1 at ss | 1.0 ns of setup slack | 1.423 ns on placement parasitics, 34.7 % density within 100 um of the pivot unit (below 55 %) | `grt-9b` database, `make stage1` |
@@ -90,17 +94,16 @@ utilization, the constraints' early check on the CI placement, and the cell coun
 against the corrected plan of 345,000 (`size`, with the locked limits of this commit).
 
 Open: the die area and the plan's 46 % starting utilization, which overflowed global
-route in all three attempts (`runs/outline-3.rst`); the solver's centre, where the
-detailed router stalls with the light reserve and the heavier one overflows global route
-(`runs/route-4.rst`, `runs/grt-10.rst`), and the two RTL changes have lowered the wire
-demand too little (`runs/centre-2.rst`); setup, hold,
-slew and load on a routed database; antennas, where the diodes after the jumpers cost
-1.2 ns of setup on the routed estimate (`runs/grt-9.rst`); the functional ECO on a routed
-base of the current RTL and its sign-off (`make signoff-eco` has not been run); the clock tree's insertion at ss, and
-the tree on routed parasitics, where the global router dropped the trunk's wide rule on
-congested nets; the sign-off RTL match, fixed in synthesis and not yet laid out; the LVS
-faults, DRC markers and router shorts of `signoff-1` where two unfinished lane nets cross
-the 2 kbyte SRAMs, and one supply short. Each open item is listed in `signoff/pending`, and the review findings with their
+route in all three attempts (`runs/outline-3.rst`); a routed database of the current RTL
+through the antenna stage, fill and sign-off (`route-5` converged but was lost in the
+stock antenna round); setup, hold, slew and load on routed parasitics, where the global
+route's estimate of `route-5`'s start is -0.477 ns of setup at ss and -0.066 ns of hold
+at ff after the clock guides were replaced; antennas, 1,998 violations on the routed wire
+of `route-5` before repair; the functional ECO on a routed base of the current RTL and its
+sign-off (`make signoff-eco` has not been run); the clock tree's insertion at ss (3.43 ns
+against 3.0 ns) and the tree on routed parasitics; the sign-off RTL match, fixed in
+synthesis and not yet laid out; the LVS faults, DRC markers and router shorts of
+`signoff-1` and one supply short, which a finished route should remove. Each open item is listed in `signoff/pending`, and the review findings with their
 runs in `doc/design_review.rst`. Known weaknesses of the verification are listed in
 `doc/verification.rst`.
 
