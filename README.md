@@ -117,8 +117,8 @@ It runs the model's tests, `signoff run signoff/seatbf.toml --only
 lock,design,bench,mutants,coverage`, the four-state check (`make xprop`), synthesis
 and the fast global placement (`make ci-place`) with the floorplan and scan check on
 it, `signoff run --early` on the placed database, and the check's fault target
-(`make check-floorplan-fault`). It took 859 s on 2 threads from an empty build folder
-(commit `eff4f15`, beside other runs). `make place` runs the full timing-driven placement with its setup
+(`make check-floorplan-fault`). It took 1010 s on 2 threads from an empty build folder
+(commit `1d6c293`, beside other runs). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew, insertion, clock-pin
 slew and port-register arrival by corner and mode, `make grt` the global route with its repair, `make route` the detailed route (and, with
 `SKIP_ECO=0`, the timing ECO on extracted parasitics), `make final` the fill and the GDS, `make views` the
