@@ -726,12 +726,15 @@ middle band is 1944.8 - 2 x 416.5 = 1112 um high, and the weight pair leaves cha
 buses at each mouth. Macro top edges lie 0.8 um above a multiple of 6.9 um. Each macro
 has a 10 um halo, and soft blockages fill the slots.
 
-Signals use met1 to met4. The global route reserves 25, 20, 5 and 5 % of the tracks of
-met1 to met4 for the detailed router. With 45, 35, 10 and 10 % the solver's centre kept up
-to six tracks of overflow a gcell, and the nets around it detoured by up to three times
-their length (runs ``grt-4`` and ``grt-5``). With the lighter reserve the same placement
-routes globally without overflow, in 12.8 m of wire against 15.2 m (run ``route-2``), and
-the detailed router takes the denser solver centre. The grid has met1 rails, met4 vertical straps every 54.28 um
+Signals use met1 to met4. The global route reserves 45, 35, 10 and 10 % of the tracks of
+met1 to met4 for the detailed router. With 25, 20, 5 and 5 % the global route has no
+overflow, but it puts 37 to 39 % of the wire on met1, and the detailed router then stalls
+on met1 shorts at the solver centre's pins (runs ``route-2`` to ``route-4``). With the
+heavier reserve 30 % of the wire is on met1 and the detailed route converges (run
+``route-5``). The clock nets are routed alone first, and the detailed router gets those
+guides in place of the main route's, because the main route's rounds of rip-up send
+trunk nets round the solver centre (run ``grt-14``). The trunk's wide rule is off during
+the global route and back on for the detailed route. The grid has met1 rails, met4 vertical straps every 54.28 um
 over the logic, and met5 horizontal straps every 27.2 um over the whole block, which
 are the supply pins. The SRAMs' met4 supply pins join the met5 straps that cross them.
 The block is flat, so the whole IR-drop limit of 3 % (54 mV at 1.8 V) belongs to it,
