@@ -543,7 +543,25 @@ proc route_patch {} {
 route_patch
 say "detailed route [expr {[clock seconds] - $start}] s"
 flush $report
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {incr round} {
+# the trunk's wide rule is off while diodes go in (see antenna_drt.tcl)
+set ::trunk_rule [[ord::get_db_block] findNonDefaultRule clk_trunk]
+set ::trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {$::trunk_rule ne "NULL" && [$net getNonDefaultRule] eq $::trunk_rule} {
+    lappend ::trunk_nets $net
+  }
+}
+proc repair_antennas_plain {} {
+  foreach net $::trunk_nets {
+    $net setNonDefaultRule NULL
+  }
+  set inserted [repair_antennas]
+  foreach net $::trunk_nets {
+    $net setNonDefaultRule $::trunk_rule
+  }
+  return $inserted
+}
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas_plain]} {incr round} {
   route_patch
   say "antenna round [expr {$round + 1}] [expr {[clock seconds] - $start}] s"
   flush $report
