@@ -66,5 +66,29 @@ round, and takes the trunk rule off while the diodes go in (commit 3a57e5f). The
 was started again on the same database and thread count, with the antenna repair left
 to that stage.
 
-Not run, because the database was lost: the antenna repair's result, fill, extraction,
-routed timing and the clock report on routed parasitics.
+Second start
+------------
+
+The route was started again on the same database and 12 threads, with the antenna rounds
+left to the new stage. It repeated the first start iteration by iteration, to zero
+violations at iteration 16, and wrote its database 70 minutes after the stage's start.
+
+The antenna stage then found the same 1,998 violations and placed the same 6,817
+diodes. With the diodes in place the router had 49,528 violations at its first
+iteration and 15,305 at its second, and in its third it stopped on a pin that a diode
+had left without an access point::
+
+    [ERROR DRT-1231] Pin u_beam_apply/beam_bin\[4\]$_DFF_PN0_/RESET_B does not have access point
+    Error: antenna_drt.tcl, 35 DRT-1231
+
+The stage had kept the route's database, so fill, the final report and the GDS were
+made from the route without antenna repair, and that database went to sign-off as
+``signoff-2``. The antenna stage needs the handling of the ECO stage (the instance's nets
+lose their wires and the router starts again) or diodes kept off the pins' access, and
+it needs a run that shows the fix.
+
+The routed layout (signal wire, from the flow's final report):
+
+.. image:: route-5.png
+
+Not run: antenna repair to the end, the timing ECO on extracted parasitics.
