@@ -42,6 +42,7 @@ grt-12       dfc55d7  global route -1.344     n/a          n/a        22       n
 grt-13       52ee0ac  global route n/a        n/a          n/a        7328     n/a      n/a
 grt-14       3fdc08a  global route -0.898     -607.8       -0.014     234      n/a      n/a
 route-5      3fdc08a  detail route n/a        n/a          n/a        234      0        n/a
+signoff-2    f73eb43  sign-off     -2.274     -1025        0.252 (ff) 234      n/a      n/a
 grt-11       44f7b49  global route n/a        n/a          n/a        22790    n/a      n/a
 centre-2     34446f2  global route n/a        n/a          n/a        60751    n/a      n/a
 clock-3      42807f7  clock tree   0.004      0.0          0.150      n/a      n/a      n/a
@@ -144,3 +145,6 @@ its slack is the stage's own at its end, before the clock nets' guides were repl
 ``route-5`` is the detailed route of ``grt-14`` with the clock nets' own guides; its DRC
 figure is the router's violations at its last iteration, before the antenna round that
 lost the database (``route-5.rst``).
+``signoff-2`` is ``make signoff`` on the final database of ``route-5`` without antenna
+repair, recorded before its DRC and several other checks had finished; its hold is the
+worst at ff and met (``signoff-2.rst``).

@@ -36,8 +36,12 @@ a new placement of the current RTL routes globally with 234 tracks of overflow (
 and its detailed route converges to zero violations in 17 iterations and 62 minutes, with
 30 % of the wire on met1 (`route-5`, `runs/route-5.rst`). The stock antenna round inside
 the routing stage then stopped on a global-route heap underflow and lost that database, so
-the route was started again, and the antenna rounds now run in a stage of their own. No
-routed database of the current RTL has yet been through sign-off. The runs that led here:
+the route was started again, and the antenna rounds now run in a stage of their own.
+That stage's router stopped on a pin that a diode left without access, so the route without
+antenna repair was filled and taken through `make signoff` as `signoff-2`
+(`runs/signoff-2.rst`): setup -2.274 ns at ss, hold met at every corner, the RTL match and
+LVS passing, no signal wire over a macro, and 1,998 antenna nets left. The runs that led
+here:
 
 - `route-2` to `route-4` stalled with the light reserve (0.25, 0.2, 0.05 and 0.05), which
   puts 37 to 39 % of the wire on met1, where the shorts are (`runs/route-4.rst`).
@@ -62,9 +66,9 @@ routed database of the current RTL has yet been through sign-off. The runs that 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | -15.164 ns on the routed database of `route-1`; -0.847 ns on the routed estimate of `route-2` | `signoff-1`, `route-2` |
+| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | -2.274 ns on the routed database of `route-5` (2,151 endpoints); -15.164 ns on `route-1` | `signoff-2`, `signoff-1` |
 | APB clock, 0.6 ns | 20 ns, setup met | met placed | `grt-4` |
-| hold, 50 ps | met | -1.266 ns at ss, -0.455 ns at ff on the routed database; met on the routed estimate of `route-2` | `signoff-1`, `route-2` |
+| hold, 50 ps | met | met at every corner on the routed database of `route-5` (+0.252 ns at ff) | `signoff-2` |
 | clock skew, `clk` | 250 ps | 222 ps at ss, 150 ps at tt, 138 ps at ff on placement parasitics; 1635 ps at ss on the routed `route-1` | `clock-3`, `signoff-1` clock reports |
 | clock insertion, `clk` | 3.0 ns at ss | 3.431 ns at ss, 1.423 ns at ff on placement parasitics | `clock-3` clock report |
 | snapshot spacing | 18 cycles | 18 | bench `workload` |
@@ -75,12 +79,19 @@ routed database of the current RTL has yet been through sign-off. The runs that 
 | outline | about 2:1 | core 3876.4 x 1944.8 um | `grt-4` |
 | pin edges | west, east, south | 194 W, 53 E, 103 S | `grt-4` check |
 | scan chains | 7 on `clk` within 10 %, 1 on `pclk` | 7 x 1791, 1 x 86 | `grt-4` check |
-| signal layers | met1 to met4 | routed on met1 to met4, 74 router violations left, 147 DRC markers and 7 shorts where two unfinished nets cross SRAMs, 2,070 antenna nets; the current RTL routed to zero router violations, database lost in the antenna round | `signoff-1`, `route-5` |
+| signal layers | met1 to met4 | routed on met1 to met4, 74 router violations left, 147 DRC markers and 7 shorts where two unfinished nets cross SRAMs, 2,070 antenna nets; the current RTL routed to zero router violations, no wire over a macro, 1,998 antenna nets without repair | `signoff-1`, `route-5`, `signoff-2` |
 | static IR drop | 3 % per rail | 0.060 % on vccd1, 0.047 % on vssd1, at 174.7 mW | `signoff-1` |
 | cells | 345,000 planned, 517,500 allowed | 172,376 (163,600 without buffers and ties); 170,862 after the term-post split, 169,783 after port b's change | `grt-4`, `grt-9`, `centre-2` synthesis |
-| recurrence stage 1 at ss | 1.0 ns of setup slack | 1.423 ns on placement parasitics, 34.7 % density within 100 um of the pivot unit (below 55 %) | `grt-9b` database, `make stage1` |
+| recurrence stage 1 at ss | 1.0 ns of setup slack | 0.191 ns on extracted parasitics of `route-5`, 35.0 % density within 100 um of the pivot unit (below 55 %) | `signoff-2`, `make stage1` |
 
-Closed, in run `signoff-1` unless another is named: the function against the reference
+Closed, in run `signoff-2` on the routed current RTL, where the checks had finished when
+it was recorded: the function against the reference model on every bench run, coverage,
+mutants, gate simulation of the synthesized and final netlists, equivalence, the RTL
+match, LVS, the clock-domain crossings, the netlist structure (with the trunk's paired
+stages allowed), placement, macros, the power grid, power, parasitics, corners, hold at
+every corner, no signal wire over a macro, the scan shift, the port traces of the final
+netlist, the four-state run and the floorplan check. Closed earlier, in run `signoff-1`
+unless another is named: the function against the reference
 model on every bench run, line and branch coverage (both also on commit `a47c7e4`),
 mutants (27 of 30 over all modules and 19 of 20 in control logic caught, the rest argued
 equivalent in `doc/verification.rst`), gate simulation of the synthesized and the final
@@ -94,16 +105,15 @@ utilization, the constraints' early check on the CI placement, and the cell coun
 against the corrected plan of 345,000 (`size`, with the locked limits of this commit).
 
 Open: the die area and the plan's 46 % starting utilization, which overflowed global
-route in all three attempts (`runs/outline-3.rst`); a routed database of the current RTL
-through the antenna stage, fill and sign-off (`route-5` converged but was lost in the
-stock antenna round); setup, hold, slew and load on routed parasitics, where the global
-route's estimate of `route-5`'s start is -0.477 ns of setup at ss and -0.066 ns of hold
-at ff after the clock guides were replaced; antennas, 1,998 violations on the routed wire
-of `route-5` before repair; the functional ECO on a routed base of the current RTL and its
-sign-off (`make signoff-eco` has not been run); the clock tree's insertion at ss (3.43 ns
-against 3.0 ns) and the tree on routed parasitics; the sign-off RTL match, fixed in
-synthesis and not yet laid out; the LVS faults, DRC markers and router shorts of
-`signoff-1` and one supply short, which a finished route should remove. Each open item is listed in `signoff/pending`, and the review findings with their
+route in all three attempts (`runs/outline-3.rst`); setup at ss (-2.274 ns) and the slew
+and load limits on the routed database of `route-5`, whose global route stage repaired
+against a detoured clock and which has had no timing ECO on extracted parasitics;
+antennas (1,998 nets, the antenna stage stopped on DRT-1231); recurrence stage 1's slack
+(0.191 ns against 1.0 ns); the clock tree's insertion at ss (3.43 ns with `clock-3`
+against 3.0 ns) and its skew on the final database; the checks of `signoff-2` that had not
+finished when it was recorded (routing, DRC, IR drop, clocks, constraints, goals, faults);
+the functional ECO on the routed base of the current RTL and its sign-off (`make
+signoff-eco` has not been run). Each open item is listed in `signoff/pending`, and the review findings with their
 runs in `doc/design_review.rst`. Known weaknesses of the verification are listed in
 `doc/verification.rst`.
 
