@@ -36,12 +36,22 @@ Checks that had finished when this record was written::
     PASS  corners      12 of 12 items passed
     OPEN  slack        43 of 45 items passed
     PASS  macros       11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    FAIL  clocks       16 of 17 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    FAIL  drc          3 of 4 items passed
+    FAIL  routing      6 of 7 items passed
+    OPEN  goals        4 of 5 items passed
 
-``rtl`` and ``lvs`` fail only on their pending rows: every other item passed, and the
-command asks for the rows to be removed. The RTL match now pairs the registers (31 of
+``rtl``, ``lvs``, ``clocks``, ``drc`` and ``routing`` fail only on their pending rows:
+every other item passed, and the command asks for the rows to be removed. The layout has
+no DRC marker, no open and no short, and the ``clocks`` check passes on the routed tree
+(port registers near the mean arrival, clock-pin slew at tt). The RTL match now pairs the registers (31 of
 38,353 compare points rest on random cycles), and LVS finds every pin on its net, where
 ``signoff-1`` had 491 mismatched registers and 638 LVS faults. The two rows are taken
-out of ``signoff/pending``.
+out of ``signoff/pending``, with those of ``clocks``, ``drc`` and ``routing``.
 
 ===================================== ======================== ========================
 figure                                ``signoff-1`` (route-1)  ``signoff-2`` (route-5)
@@ -88,8 +98,8 @@ The project's own checks on the final database::
 The clock report here reads placement estimates of the final database, not the extracted
 wire. Recurrence stage 1 keeps 0.191 ns of its 1.0 ns at ss on extracted parasitics.
 
-Not finished when this record was written: ``routing``, ``drc``, ``ir``, ``clocks``,
-``sdc``, ``constrained``, ``exceptions``, ``rebuilt``, ``levels``, ``goals``, ``faults``
-and ``record``, and the views that the project's checks build after the command. The
-verdict is therefore not known here. Not run: the timing ECO on extracted parasitics, the
+``goals`` is open on the die area, as listed. Not finished when this record was written:
+``rebuilt``, ``levels``, ``faults`` and ``record``, and the views that the project's
+checks build after the command. The verdict is therefore not known here; with the
+antenna, electrical and slack items open it cannot be a pass. Not run: the timing ECO on extracted parasitics, the
 antenna repair to its end.

@@ -40,7 +40,8 @@ the route was started again, and the antenna rounds now run in a stage of their 
 That stage's router stopped on a pin that a diode left without access, so the route without
 antenna repair was filled and taken through `make signoff` as `signoff-2`
 (`runs/signoff-2.rst`): setup -2.274 ns at ss, hold met at every corner, the RTL match and
-LVS passing, no signal wire over a macro, and 1,998 antenna nets left. The runs that led
+LVS passing, no DRC marker, open or short, the `clocks` check passing, no signal wire over
+a macro, and 1,998 antenna nets left. The runs that led
 here:
 
 - `route-2` to `route-4` stalled with the light reserve (0.25, 0.2, 0.05 and 0.05), which
@@ -79,7 +80,7 @@ here:
 | outline | about 2:1 | core 3876.4 x 1944.8 um | `grt-4` |
 | pin edges | west, east, south | 194 W, 53 E, 103 S | `grt-4` check |
 | scan chains | 7 on `clk` within 10 %, 1 on `pclk` | 7 x 1791, 1 x 86 | `grt-4` check |
-| signal layers | met1 to met4 | routed on met1 to met4, 74 router violations left, 147 DRC markers and 7 shorts where two unfinished nets cross SRAMs, 2,070 antenna nets; the current RTL routed to zero router violations, no wire over a macro, 1,998 antenna nets without repair | `signoff-1`, `route-5`, `signoff-2` |
+| signal layers | met1 to met4 | routed on met1 to met4 with no DRC marker, open or short and no wire over a macro; 1,998 antenna nets without repair | `route-5`, `signoff-2` |
 | static IR drop | 3 % per rail | 0.060 % on vccd1, 0.047 % on vssd1, at 174.7 mW | `signoff-1` |
 | cells | 345,000 planned, 517,500 allowed | 172,376 (163,600 without buffers and ties); 170,862 after the term-post split, 169,783 after port b's change | `grt-4`, `grt-9`, `centre-2` synthesis |
 | recurrence stage 1 at ss | 1.0 ns of setup slack | 0.191 ns on extracted parasitics of `route-5`, 35.0 % density within 100 um of the pivot unit (below 55 %) | `signoff-2`, `make stage1` |
@@ -87,7 +88,8 @@ here:
 Closed, in run `signoff-2` on the routed current RTL, where the checks had finished when
 it was recorded: the function against the reference model on every bench run, coverage,
 mutants, gate simulation of the synthesized and final netlists, equivalence, the RTL
-match, LVS, the clock-domain crossings, the netlist structure (with the trunk's paired
+match, LVS, DRC, routing (no open or short), the `clocks` check, static IR drop, the
+constraint checks, the clock-domain crossings, the netlist structure (with the trunk's paired
 stages allowed), placement, macros, the power grid, power, parasitics, corners, hold at
 every corner, no signal wire over a macro, the scan shift, the port traces of the final
 netlist, the four-state run and the floorplan check. Closed earlier, in run `signoff-1`
@@ -111,7 +113,7 @@ against a detoured clock and which has had no timing ECO on extracted parasitics
 antennas (1,998 nets, the antenna stage stopped on DRT-1231); recurrence stage 1's slack
 (0.191 ns against 1.0 ns); the clock tree's insertion at ss (3.43 ns with `clock-3`
 against 3.0 ns) and its skew on the final database; the checks of `signoff-2` that had not
-finished when it was recorded (routing, DRC, IR drop, clocks, constraints, goals, faults);
+finished when it was recorded (rebuilt views, levels, faults, record);
 the functional ECO on the routed base of the current RTL and its sign-off (`make
 signoff-eco` has not been run). Each open item is listed in `signoff/pending`, and the review findings with their
 runs in `doc/design_review.rst`. Known weaknesses of the verification are listed in
