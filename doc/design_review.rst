@@ -246,10 +246,12 @@ Design review
        everywhere but the pin strips at its edges, so the global router gives no track
        there. The wires crossed only where the detailed router stopped with violations
        left, so the fix is a detailed route that finishes (D1). A blockage over the edge
-       strips would cover the met3 pins and was not added.
+       strips would cover the met3 pins and was not added. On the finished route of
+       ``route-5`` no signal wire lies over a macro on met1 to met3, and DRC, LVS and the
+       routing check pass (``signoff-2``).
      - ``make macro-cross`` (no wire on met1 to met3 inside a macro, fails on the DEF of
-       ``route-1`` with 44 segments of the two nets); ``routing``, ``drc`` and ``lvs``
-       checks
+       ``route-1`` with 44 segments of the two nets, passes on ``route-5``); ``routing``,
+       ``drc`` and ``lvs`` checks of ``signoff-2``
    * - D5
      - One antenna round put 8,032 diodes and jumpers on 1,141 nets and took setup on
        the routed estimate from -0.060 to -0.847 ns.
