@@ -98,8 +98,14 @@ The project's own checks on the final database::
 The clock report here reads placement estimates of the final database, not the extracted
 wire. Recurrence stage 1 keeps 0.191 ns of its 1.0 ns at ss on extracted parasitics.
 
-``goals`` is open on the die area, as listed. Not finished when this record was written:
-``rebuilt``, ``levels``, ``faults`` and ``record``, and the views that the project's
-checks build after the command. The verdict is therefore not known here; with the
-antenna, electrical and slack items open it cannot be a pass. Not run: the timing ECO on extracted parasitics, the
+``goals`` is open on the die area, as listed. The command's verdict, with the pending
+list of that checkout::
+
+    SIGNOFF FAIL seatbf (not signed off): 20 passed; failed: rtl, routing, drc, lvs, clocks; open: antenna, slack, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The five failures are the pending rows that no longer had anything to cover, now removed,
+so the same database with the committed list would give SIGNOFF OPEN on antenna, slack,
+electrical and the die-area goal. That was not run again. ``record`` wrote its 16 figures
+to ``runs/signoff.csv``. The views that the project's checks build after the command had
+not finished when this record was written. Not run: the timing ECO on extracted parasitics, the
 antenna repair to its end.
