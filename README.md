@@ -39,7 +39,8 @@ the routing stage then stopped on a global-route heap underflow and lost that da
 the route was started again, and the antenna rounds now run in a stage of their own.
 That stage's router stopped on a pin that a diode left without access, so the route without
 antenna repair was filled and taken through `make signoff` as `signoff-2`
-(`runs/signoff-2.rst`): setup -2.274 ns at ss, hold met at every corner, the RTL match and
+(`runs/signoff-2.rst`, SIGNOFF FAIL only on five pending rows that had nothing left to
+cover, since removed, and open on antenna, slack, electrical and the die-area goal): setup -2.274 ns at ss, hold met at every corner, the RTL match and
 LVS passing, no DRC marker, open or short, the `clocks` check passing, no signal wire over
 a macro, and 1,998 antenna nets left. The runs that led
 here:
