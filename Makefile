@@ -189,28 +189,40 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 grt: $(RESULTS)/5_1_grt.odb
 	@grep -A9 "Final congestion report" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.log
 
-ROUTE_SETTINGS = $(foreach v,ROUTE_CORES DETAILED_ROUTE_END_ITERATION SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT,$(v)=$($(v)))
+ROUTE_SETTINGS = $(foreach v,ROUTE_CORES DETAILED_ROUTE_END_ITERATION SKIP_ANTENNA_REPAIR_POST_DRT,$(v)=$($(v)))
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
-	@$(STAMP) $@ '$(ROUTE_SETTINGS)' $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/antenna_drt.tcl
+	@$(STAMP) $@ '$(ROUTE_SETTINGS)' $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
 
-$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
+# the detailed route is kept as 5_2_route_drt.odb, since the antenna stage writes 5_2_route.odb for the fill
+$(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/antenna_drt.tcl RUN_LOG_NAME_STEM=5_2_antenna run
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell
+	cp $(RESULTS)/5_2_route.odb $@
 
 # timing repair on extracted parasitics, and the router again on what it changed
-$(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
-	@$(STAMP) $@ 'SKIP_ECO=$(SKIP_ECO) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)' $(RESULTS)/5_3_fillcell.odb flow/extract.tcl flow/eco.tcl \
+ECO_SETTINGS = $(foreach v,SKIP_ECO ROUTE_CORES DETAILED_ROUTE_END_ITERATION ECO_SETUP_MARGIN ECO_TNS_END_PERCENT ECO_MAX_ITERATIONS,$(v)=$($(v)))
+$(STAMPS)/eco: $(RESULTS)/5_2_route_drt.odb FORCE
+	@$(STAMP) $@ '$(ECO_SETTINGS)' $(RESULTS)/5_2_route_drt.odb flow/extract.tcl flow/eco.tcl flow/route_patch.tcl \
 	  flow/padding.tcl $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL) $(FLOW_SDC) constraints/seatbf_common.sdc
 
-$(RESULTS)/5_route.odb: $(STAMPS)/eco
+$(RESULTS)/5_2_eco.odb: $(STAMPS)/eco
 ifeq ($(SKIP_ECO),1)
-	$(ORFS) do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_2_route_drt.odb $@
 else
-	$(ORFS) RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract EXTRACT_ODB=5_3_fillcell.odb EXTRACT_STEM=5_4_extract run
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco run
-	$(ORFS) do-5_route.sdc
+	$(ORFS) RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract EXTRACT_ODB=5_2_route_drt.odb EXTRACT_STEM=5_2_extract run
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
 endif
+
+# antenna repair on the routed wire, then fill
+ANTENNA_SETTINGS = $(foreach v,ROUTE_CORES DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT,$(v)=$($(v)))
+$(STAMPS)/antenna: $(RESULTS)/5_2_eco.odb FORCE
+	@$(STAMP) $@ '$(ANTENNA_SETTINGS)' $(RESULTS)/5_2_eco.odb flow/antenna_drt.tcl flow/route_patch.tcl
+
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/antenna
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) ANTENNA_ODB=5_2_eco.odb RUN_SCRIPT=flow/antenna_drt.tcl RUN_LOG_NAME_STEM=5_2_antenna run
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 

@@ -132,9 +132,16 @@ export SKIP_ANTENNA_REPAIR = 1
 export ROUTE_CORES = 12
 # bounds the router's time, and what is left after 25 iterations goes to the ECO stage
 export DETAILED_ROUTE_END_ITERATION = 25
-# 1 takes the detailed route as it is, without the timing ECO on extracted parasitics, which has run only on
-# a small trial block and would add about an hour to the flow
-export SKIP_ECO ?= 1
+# the timing ECO on extracted parasitics (flow/eco.tcl) runs between the detailed route and the antenna stage.
+# Signoff-2 found route-5 at -2.274 ns of setup at ss with 1,276 slew and 246 load misses: the global route
+# stage's repair had put long-wire buffers on detoured routes, and its second legalization moved some by up to 705 um
+export SKIP_ECO ?= 0
+# the setup margin covers the gap between the placement estimate of the repaired nets and their routed wire;
+# the iteration bound keeps the repair to about half an hour, since on route-5's final database the worst
+# slack stopped moving after about 700 iterations while the total still fell
+export ECO_SETUP_MARGIN ?= 0.05
+export ECO_TNS_END_PERCENT ?= 100
+export ECO_MAX_ITERATIONS ?= 1500
 # antennas left on the routed wire are repaired before fill by a stage of its own (flow/antenna_drt.tcl), each
 # round followed by the router again and saved, since the stock rounds inside the routing stage stopped on a
 # global-route heap underflow and lost the whole detailed route (route-5)

@@ -1,5 +1,9 @@
+# Timing ECO on the detailed route: slew, load, setup and hold repaired on extracted parasitics, then the
+# changed nets routed again. Reads 5_2_route_drt.odb and the parasitics that flow/extract.tcl wrote from it,
+# and writes 5_2_eco.odb for the antenna stage.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+source flow/route_patch.tcl
 set block [ord::get_db_block]
 
 # port budgets follow the built tree
@@ -9,7 +13,7 @@ set_propagated_clock [all_clocks]
 
 # parasitics of the routed database, extracted in a session of its own
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_extract_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_extract_$corner.spef
 }
 
 proc report_corners {label} {
@@ -39,33 +43,86 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] $pins
 }
 
-# repair on the extracted delays, legalized among the routed cells
-remove_fillers
+# Every port that switches meets a buffer: an output is driven by one, and an input drives one alone. Scan
+# stitching left scan_out[3] and scan_out[7] on flops that also drive logic (signoff-2), and the repair's
+# removal of buffers may take others. A missing buffer goes in beside the pin; the clock ports lead into
+# the tree and are left out.
+proc port_buffers {label} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inserted 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || $name in {clk pclk}} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set buffered [expr {[llength $iterms] == 1 && [string match "*__*buf_*" [[[lindex $iterms 0] getInst] getMaster] getName]]}]
+    if {$buffered} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / 1000.0}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / 1000.0}]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -load_pins [get_ports $name] \
+        -location [list $x $y] -buffer_name port_buf
+    } else {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -location [list $x $y] -buffer_name port_buf
+    }
+    utl::info FLW 954 "$label: buffer added at port $name"
+    incr inserted
+  }
+  return $inserted
+}
+
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# repair_design estimates the nets it changes from placement, because from the stored guides it stops with
-# RSZ-0074 at once. The capacitance margin covers routed wire that the estimate misses. No slew margin is
-# given, because with one repair_design looped for minutes at tight slew limits.
+# The nets that the repair changes are estimated from placement, and every other net keeps its extracted
+# parasitics. From the stored guides the resizer stops with RSZ-0074, and placement estimates also keep new
+# buffers on the nets' Steiner trees, not on the detours of the routed wire. A trial on route-5's final
+# database took setup at ss from -1.873 to about -0.74 ns this way, with buffering, cloning and the removal
+# of buffers allowed. The capacitance margin covers routed wire that the estimate misses; no slew margin
+# is given, because with one repair_design looped for minutes at tight slew limits.
 est::set_parasitics_src placement
+port_buffers "before the repair"
 repair_design -cap_margin 20
+report_corners "design repaired"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_END_PERCENT) \
+  -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+if {[port_buffers "after the repair"]} {
+  repair_design -cap_margin 20
+}
+report_corners "timing repaired"
 
-# setup repair only resizes and swaps pins, because on a routed database the resizer takes its net trees from
-# the stored guides, which go stale once a buffer is added or removed, and repair_timing then stops with RSZ-0074
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence "sizeup,swap"
-repair_timing -hold -hold_margin 0.05
-report_corners "repaired"
+# only new and changed cells move: every other placed cell is locked around legalization
+set status [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set status $inst PLACED
+    $inst setPlacementStatus LOCKED
+  }
+}
 source flow/padding.tcl
 detailed_placement
+dict for {inst placement} $status {
+  $inst setPlacementStatus $placement
+}
 check_placement -verbose
 
 # nets whose pins changed or moved lose their wires and are routed again
 set changed {}
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  if {[dict exists $before $name]} {
+    incr moved
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -85,7 +142,13 @@ foreach net [$block getNets] {
   }
 }
 set changed [lsort -unique $changed]
-utl::info FLW 951 "[llength $changed] nets changed by the repair"
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+utl::info FLW 951 "$added cells added, $moved changed or moved, [llength $changed] nets routed again"
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -94,32 +157,9 @@ foreach net $changed {
 }
 global_route -end_incremental
 
-# the router also revisits what the first detailed route left
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
-
-# the trunk's wide rule is off while diodes go in (see antenna_drt.tcl)
-set rule [$block findNonDefaultRule clk_trunk]
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {$rule ne "NULL" && [$net getNonDefaultRule] eq $rule} {
-    lappend trunk_nets $net
-    $net setNonDefaultRule NULL
-  }
-}
-set inserted [repair_antennas]
-foreach net $trunk_nets {
-  $net setNonDefaultRule $rule
-}
-if {$inserted} {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+route_patch $::env(LOG_DIR)/5_2_eco_drt.log -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
-  utl::error FLW 952 "nets are left unrouted after the repair"
+  utl::error FLW 952 "nets are left unrouted after the timing ECO"
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb

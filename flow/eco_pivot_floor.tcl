@@ -510,59 +510,14 @@ global_route -end_incremental
 say "global route [expr {[clock seconds] - $start}] s"
 flush $report
 
-# a pin without access point (DRT-1231) stops the router: the nets of its instance lose their wires too,
-# and the router starts again
-proc route_patch {} {
-  set arguments [list -output_drc $::out/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  for {set round 1} {$round <= 3} {incr round} {
-    utl::teeFileBegin $::out/detailed_route.log
-    set failed [catch {detailed_route {*}$arguments} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
-    }
-    set handle [open $::out/detailed_route.log]
-    set text [read $handle]
-    close $handle
-    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> name]} {
-      error $message
-    }
-    set inst [$::block findInst $name]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    say "DRT-1231 on $name in round $round, its nets lose their wires"
-    flush $::report
-  }
-  utl::error FLW 977 "the router stopped on pins without access point three times"
-}
-
-route_patch
+# a pin without access point (DRT-1231) stops the router (see route_patch.tcl)
+source flow/route_patch.tcl
+set route_args [list -output_drc $::out/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+route_patch $::out/detailed_route.log {*}$route_args
 say "detailed route [expr {[clock seconds] - $start}] s"
 flush $report
-# the trunk's wide rule is off while diodes go in (see antenna_drt.tcl)
-set ::trunk_rule [[ord::get_db_block] findNonDefaultRule clk_trunk]
-set ::trunk_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if {$::trunk_rule ne "NULL" && [$net getNonDefaultRule] eq $::trunk_rule} {
-    lappend ::trunk_nets $net
-  }
-}
-proc repair_antennas_plain {} {
-  foreach net $::trunk_nets {
-    $net setNonDefaultRule NULL
-  }
-  set inserted [repair_antennas]
-  foreach net $::trunk_nets {
-    $net setNonDefaultRule $::trunk_rule
-  }
-  return $inserted
-}
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas_plain]} {incr round} {
-  route_patch
+  route_patch $::out/detailed_route.log {*}$route_args
   say "antenna round [expr {$round + 1}] [expr {[clock seconds] - $start}] s"
   flush $report
 }

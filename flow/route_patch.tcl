@@ -1,0 +1,66 @@
+# Procedures shared by the stages that route again on a routed database: the antenna stage, the timing
+# ECO and the functional ECO.
+
+# detailed_route with the given arguments. A pin without access point (DRT-1231) stops the router, on
+# nets that the stage did not touch as well: the nets of the named instance then lose their wires and the
+# router starts again, three times at most. The router's output goes to log as well, where the last such pin's
+# name is read back.
+proc route_patch {log args} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route {*}$args} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text]
+    if {![llength $found]} {
+      error $message
+    }
+    set name [lindex $found end]
+    # the database keeps the name's escapes, as the router prints them
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 962 "DRT-1231 names $name, which is not in the database"
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    utl::warn FLW 963 "DRT-1231 on $name in round $round: $cleared of its nets lose their wires, and the router starts again"
+  }
+  utl::error FLW 964 "the router stopped on pins without access point three times"
+}
+
+# repair_antennas with the clock trunk's wide rule off while diodes go in: the repair's incremental global
+# route dropped the rule net by net and then stopped on a heap underflow (GRT-0183), which lost route-5's
+# first detailed route. Returns the number of diodes inserted.
+proc repair_antennas_plain {args} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clk_trunk]
+  set trunk_nets {}
+  if {$rule ne "NULL"} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] eq $rule} {
+        lappend trunk_nets $net
+        $net setNonDefaultRule NULL
+      }
+    }
+  }
+  set inserted [repair_antennas {*}$args]
+  foreach net $trunk_nets {
+    $net setNonDefaultRule $rule
+  }
+  return $inserted
+}
