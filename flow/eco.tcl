@@ -74,6 +74,92 @@ proc port_buffers {label} {
   return $inserted
 }
 
+# Buffers off their net's path: a buffer whose trip from its driver to the middle of its loads is longer
+# than the straight trip by more than the given length. The global route stage's repair placed long-wire
+# buffers on detoured routes, and its second legalization moved some hundreds of um into the channels
+# at the die's edge: on route-5, 527 buffers lie more than 300 um off their path, up to 2.8 mm, and
+# the worst setup path ran through two of them. They are removed, so that the repair buffers those nets
+# again along their Steiner trees. Buffers at ports and on clock nets stay.
+proc detour_buffers {excess_um} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match "*__buf_*" $master] && ![string match "*__clkbuf_*" $master]} continue
+    set a [$inst findITerm A]
+    set x [$inst findITerm X]
+    if {$a eq "NULL" || $x eq "NULL"} continue
+    set in [$a getNet]
+    set out [$x getNet]
+    if {$in eq "NULL" || $out eq "NULL"} continue
+    if {[$in getSigType] eq "CLOCK" || [$out getSigType] eq "CLOCK"} continue
+    if {[llength [$in getBTerms]] || [llength [$out getBTerms]]} continue
+    set drivers {}
+    foreach iterm [$in getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $drivers] != 1 || ![llength $xs]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set cx [lindex $xs [expr {[llength $xs] / 2}]]
+    set cy [lindex $ys [expr {[llength $ys] / 2}]]
+    set box [[[lindex $drivers 0] getInst] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set box [$inst getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    set via [expr {abs($dx - $bx) + abs($dy - $by) + abs($bx - $cx) + abs($by - $cy)}]
+    set direct [expr {abs($dx - $cx) + abs($dy - $cy)}]
+    if {$via - $direct > $excess_um * [$block getDbUnitsPerMicron]} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+# A new buffer that the repair puts inside a macro's outline is set down just outside its nearest edge,
+# so that legalization moves it a few um, not along the macro's whole side.
+proc out_of_macros {} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    foreach box $macros {
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+      set options [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin - [[$inst getMaster] getWidth]}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin - [[$inst getMaster] getHeight]}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+      lassign [lindex [lsort -integer -index 0 $options] 0] distance nx ny
+      $inst setLocation $nx $ny
+      incr moved
+      break
+    }
+  }
+  return $moved
+}
+
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
@@ -87,6 +173,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # is given, because with one repair_design looped for minutes at tight slew limits.
 est::set_parasitics_src placement
 port_buffers "before the repair"
+set detoured [detour_buffers 300]
+utl::info FLW 955 "[llength $detoured] buffers lie more than 300 um off their net's path and are removed"
+if {[llength $detoured]} {
+  # remove_buffers with an empty list would strip every buffer
+  remove_buffers {*}$detoured
+}
 repair_design -cap_margin 20
 report_corners "design repaired"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_END_PERCENT) \
@@ -107,6 +199,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+utl::info FLW 956 "[out_of_macros] new or changed cells set down outside the macros"
 source flow/padding.tcl
 detailed_placement
 dict for {inst placement} $status {
