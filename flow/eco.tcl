@@ -57,7 +57,8 @@ proc port_buffers {label} {
     if {$net eq "NULL" || [$net isSpecial] || $name in {clk pclk}} continue
     set iterms [$net getITerms]
     if {![llength $iterms]} continue
-    set buffered [expr {[llength $iterms] == 1 && [string match "*__*buf_*" [[[lindex $iterms 0] getInst] getMaster] getName]]}]
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    set buffered [expr {[llength $iterms] == 1 && [regexp {__(\w*buf|dlygate|dlymetal)} [$master getName]]}]
     if {$buffered} continue
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / 1000.0}]
