@@ -163,7 +163,6 @@ proc out_of_macros {} {
 
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The nets that the repair changes are estimated from placement, and every other net keeps its extracted
@@ -247,6 +246,17 @@ foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+}
+# The global router's incremental mode starts only now: with it on during the repair, the removal of a
+# buffer stopped the router in its net removal (a segmentation fault), since this session's router holds no
+# route of the loaded database. Each changed net is marked for it by taking one pin off and back on.
+global_route -start_incremental
+foreach net $changed {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 global_route -end_incremental
