@@ -175,12 +175,25 @@ est::set_parasitics_src placement
 port_buffers "before the repair"
 set detoured [detour_buffers 300]
 utl::info FLW 955 "[llength $detoured] buffers lie more than 300 um off their net's path and are removed"
-if {[llength $detoured]} {
+# the timer's own instances, since names with escaped brackets passed as text were not found (10 of 527)
+set instances {}
+foreach name $detoured {
+  lappend instances [sta::find_instance $name]
+}
+if {[llength $instances]} {
   # remove_buffers with an empty list would strip every buffer
-  remove_buffers {*}$detoured
+  remove_buffers {*}$instances
 }
 repair_design -cap_margin 20
 report_corners "design repaired"
+# recurrence stage 1 keeps 1.0 ns of setup slack at ss for the functional ECO (specification, recurrence):
+# its registers' clock pins carry 1.4 ns of setup uncertainty during the repair (the clock's 0.4 ns and
+# 1.0 ns more; a pin's value takes the place of its clock's), in this session only
+set stage1_clocks [get_pins u_chol_solve/u_pivot/rec_s1_*/CLK]
+if {![llength $stage1_clocks]} {
+  utl::error FLW 957 "no stage 1 register (u_chol_solve/u_pivot/rec_s1_*) in the database"
+}
+set_clock_uncertainty -setup 1.4 $stage1_clocks
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_END_PERCENT) \
   -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
