@@ -186,6 +186,12 @@ if {[llength $instances]} {
 }
 repair_design -cap_margin 20
 report_corners "design repaired"
+# setup is repaired in the sign-off's func mode: the flow's constraints leave scan_en and test_mode free and
+# time them at the core period, and on route-5 the worst of 9,041 failing endpoints was then a clock gate's
+# scan enable, a path that only the shift mode at 40 ns has. They are held at 0 for the setup repair only.
+set mode_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $mode_ports
+report_corners "func mode"
 # recurrence stage 1 keeps 1.0 ns of setup slack at ss for the functional ECO (specification, recurrence):
 # its registers' clock pins carry 1.4 ns of setup uncertainty during the repair (the clock's 0.4 ns and
 # 1.0 ns more; a pin's value takes the place of its clock's), in this session only
@@ -196,6 +202,8 @@ if {![llength $stage1_clocks]} {
 set_clock_uncertainty -setup 1.4 $stage1_clocks
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_END_PERCENT) \
   -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
+unset_clock_uncertainty -setup $stage1_clocks
+unset_case_analysis $mode_ports
 repair_timing -hold -hold_margin 0.05 -verbose
 if {[port_buffers "after the repair"]} {
   repair_design -cap_margin 20
