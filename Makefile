@@ -199,7 +199,7 @@ $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route
 	cp $(RESULTS)/5_2_route.odb $@
 
 # timing repair on extracted parasitics, and the router again on what it changed
-ECO_SETTINGS = $(foreach v,SKIP_ECO ROUTE_CORES DETAILED_ROUTE_END_ITERATION ECO_SETUP_MARGIN ECO_TNS_END_PERCENT ECO_MAX_ITERATIONS,$(v)=$($(v)))
+ECO_SETTINGS = $(foreach v,SKIP_ECO ECO_ROUNDS ROUTE_CORES DETAILED_ROUTE_END_ITERATION ECO_SETUP_MARGIN ECO_TNS_END_PERCENT ECO_MAX_ITERATIONS,$(v)=$($(v)))
 $(STAMPS)/eco: $(RESULTS)/5_2_route_drt.odb FORCE
 	@$(STAMP) $@ '$(ECO_SETTINGS)' $(RESULTS)/5_2_route_drt.odb flow/extract.tcl flow/eco.tcl flow/route_patch.tcl \
 	  flow/padding.tcl $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL) $(FLOW_SDC) constraints/seatbf_common.sdc
@@ -208,8 +208,14 @@ $(RESULTS)/5_2_eco.odb: $(STAMPS)/eco
 ifeq ($(SKIP_ECO),1)
 	cp $(RESULTS)/5_2_route_drt.odb $@
 else
-	$(ORFS) RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract EXTRACT_ODB=5_2_route_drt.odb EXTRACT_STEM=5_2_extract run
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
+	cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_eco_0.odb
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  $(ORFS) RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_2_extract_$$round EXTRACT_ODB=5_2_eco_$$((round - 1)).odb \
+	    EXTRACT_STEM=5_2_extract_$$round run && \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$round ECO_IN=5_2_eco_$$((round - 1)).odb \
+	    ECO_SPEF_STEM=5_2_extract_$$round ECO_OUT=5_2_eco_$$round.odb run || exit 1; \
+	done
+	cp $(RESULTS)/5_2_eco_$(ECO_ROUNDS).odb $@
 endif
 
 # antenna repair on the routed wire, then fill

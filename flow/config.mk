@@ -142,6 +142,8 @@ export SKIP_ECO ?= 0
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_TNS_END_PERCENT ?= 100
 export ECO_MAX_ITERATIONS ?= 1500
+# each round extracts the routed wire again, so the second sees the routes of the first round's buffers
+export ECO_ROUNDS ?= 2
 # antennas left on the routed wire are repaired before fill by a stage of its own (flow/antenna_drt.tcl), each
 # round followed by the router again and saved, since the stock rounds inside the routing stage stopped on a
 # global-route heap underflow and lost the whole detailed route (route-5)

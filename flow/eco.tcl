@@ -1,8 +1,8 @@
 # Timing ECO on the detailed route: slew, load, setup and hold repaired on extracted parasitics, then the
-# changed nets routed again. Reads 5_2_route_drt.odb and the parasitics that flow/extract.tcl wrote from it,
-# and writes 5_2_eco.odb for the antenna stage.
+# changed nets routed again. One round reads ECO_IN (the detailed route, or the round before) and the
+# parasitics that flow/extract.tcl wrote from it (ECO_SPEF_STEM), and writes ECO_OUT.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design $::env(ECO_IN) 5_1_grt.sdc
 source flow/route_patch.tcl
 set block [ord::get_db_block]
 
@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 
 # parasitics of the routed database, extracted in a session of its own
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_extract_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF_STEM)_$corner.spef
 }
 
 proc report_corners {label} {
@@ -282,9 +282,10 @@ foreach net $changed {
 }
 global_route -end_incremental
 
-route_patch $::env(LOG_DIR)/5_2_eco_drt.log -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
+set stem [file rootname $::env(ECO_OUT)]
+route_patch $::env(LOG_DIR)/${stem}_drt.log -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 952 "nets are left unrouted after the timing ECO"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
