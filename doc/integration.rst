@@ -1,123 +1,383 @@
 Integration notes
 =================
 
-seatbf is delivered as one hard block for the SoC's sky130hd floorplan. This manual
-gives what the chip team needs to place, power, clock and program it. Port behaviour
-is in the interface manual, and the block's function in the specification.
+seatbf is the MVDR seat-zone beamformer and child-presence detector of the in-cabin
+radar baseband SoC. It is delivered as one flat hard block in sky130hd, with its core
+at 80 MHz, its APB interface at 50 MHz and ten SRAM macros inside. Port behaviour is
+given in the interface manual (seatbf interface) and the function in the specification
+(seatbf specification).
 
-Views
------
+The block has a base revision, built from the frozen RTL, and an ECO revision that adds
+a pivot floor behind a control bit. Both have the same outline, pins and power grid, so
+everything below applies to either unless the section on revisions says otherwise.
 
-``make views`` writes the hand-off views of the final database into ``views`` under the
-flow's build folder (``build/flow/views`` unless ``VIEWS`` names another). The target fails
-if any of the files below is missing or empty. The GDS, the netlists and the parasitics
-are never committed. The abstract, the timing models and the plain SDC are small text
-files written by ``flow/views.tcl``, and none of them is committed yet.
+Outline
+-------
 
-=======================.. list-table::
-   :header-rows: 1
-   :widths: 20 10 15 55
+The die is a rectangle of 3896 x 1966 um, about twice as wide as tall, with a core of
+3876.4 x 1944.8 um and a margin of about 10 um on each side (run ``grt-4``). The outline
+was sized from the wire demand of the first full synthesis and is fixed with the RTL
+freeze. Its 7.66 mm2 misses the die-area goal of 5.5 mm2. An outline of 5.46 mm2 at
+45.6 % utilization would have met the goal, but its global route overflowed in all
+three attempts, the last in run ``outline-3`` (specification, Floorplan).
 
-   * - constraints
-     - clock
-     - corner
-     - reference pin
-   * - plain SDC
-     - ``clk``
-     - all
-     - ``u_beam_apply/ready_zone[0][39]$_DFFE_PP_/CLK``
-   * - sign-off
-     - ``clk``
-     - ss
-     - ``u_snap_in/in_data[161]$_DFF_PN0_/CLK``
-   * - sign-off
-     - ``clk``
-     - tt
-     - ``u_lane0/g_final[0].g_used.mid_carry[45]$_DFF_P_/CLK``
-   * - sign-off
-     - ``clk``
-     - ff
-     - ``u_chol_solve/ent_re[0][133]$_DFFE_PP_/CLK``
-   * - both
-     - ``pclk``
-     - all
-     - ``u_apb_rst_sync/u_sync/sync_stage1$_DFF_PN0_/CLK``
+The views describe the block in R0. Pins lie on the west, east and south edges, and
+the north edge has none. The block is placed with its west edge toward the range-FFT
+block, its east edge toward the consumer of beam samples and the occupancy map, and its
+south edge toward the APB fabric and the clock and reset sources. Behind each edge the
+block keeps the logic of that interface: the input stage in a column beside the west
+pins, the beam and map output registers in a column beside the east pins, and the APB
+interface and the clock root buffers in a window of the south macro row.
 
-The reference pins stand for the mean arrival of one clock tree, so the plain SDC is
-valid only with the netlist and parasitics that it was written with. It is written
-again with the other views whenever the layout changes.
+The met5 supply straps run east to west. The west and east pins are on met3 and the
+south pins on met2, each running across its edge, so a rotation by 90 degrees would
+turn the straps and the pins off their layers' preferred directions. The pin order in
+``doc/pins.csv`` is that of R0.
 
-Placement in the SoC
---------------------
+Pins
+----
 
-The outline is a rectangle about twice as wide as tall, fixed at RTL freeze. Pins sit
-on three edges, so the block is placed with its west edge toward the range-FFT block,
-its east edge toward the consumer of beam samples and the occupancy map, and its south
-edge toward the APB fabric and the clock and reset sources.
+``doc/pins.csv`` lists every signal pin with its direction, edge, layer and order along
+the edge. The order is counted from 1 at the south end of the west and east edges and
+at the west end of the south edge. The table is kept by hand from the pin placement of
+the floorplan. ``make pin-check`` holds the abstract to it and fails on any pin whose
+edge, layer, direction or order differs, and on any pin that only one of the two has.
+``make pin-check-fault`` swaps ``apb_psel`` and ``apb_penable`` in a copy of the
+abstract and expects the check to report both out of order.
 
-The pin table ``doc/pins.csv`` lists every signal pin with its direction, edge, layer
-and place along the edge. The place is counted from 1 at the south end of the west and
-east edges and at the west end of the south edge. The table is kept by hand from the pin
-placement of the floorplan, and ``make pin-check`` holds the abstract to it. In outline,
-the pins run as follows.
+Pins are spread evenly on whole routing tracks. The west and east pins fill the band
+between the macro rows, and the south pins fill the window between ``u_cov_bank5`` and
+``u_steer_ram``. Exact positions are those of the abstract. In outline the pins run as
+follows.
 
-======= ====== ==========================================================================
-edge    layer  pins, from north to south or from west to east
-======= ====== ==========================================================================
-west    met3   ``snap_data[0]`` to ``snap_data[95]`` (channels 0 to 3), ``snap_valid``,
-               ``snap_first``, ``snap_data[96]`` to ``snap_data[191]`` (channels 4 to 7)
-east    met3   ``beam_valid``, ``beam_first``, ``beam_bin[0]`` to ``[5]``, ``beam_data[0]``
-               to ``[31]``, ``map_valid``, ``map_adult[0]`` to ``[5]``, ``map_child[0]``
-               to ``[5]``
-south   met2   ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to ``[11]``,
-               ``apb_pwdata[0]`` to ``[31]``, ``presetn``, ``pclk``, ``clk``, ``rst_n``,
-               ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to
-               ``[7]``, ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``
-======= ====== ==========================================================================
+======= ====== ===== =====================================================================
+edge    layer  pins  order, from north to south or from west to east
+======= ====== ===== =====================================================================
+west    met3   194   ``snap_data[0]`` to ``snap_data[95]`` (channels 0 to 3),
+                     ``snap_valid``, ``snap_first``, ``snap_data[96]`` to
+                     ``snap_data[191]`` (channels 4 to 7)
+east    met3   53    ``beam_valid``, ``beam_first``, ``beam_bin[0]`` to ``[5]``,
+                     ``beam_data[0]`` to ``[31]``, ``map_valid``, ``map_adult[0]`` to
+                     ``[5]``, ``map_child[0]`` to ``[5]``
+south   met2   103   ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to
+                     ``[11]``, ``apb_pwdata[0]`` to ``[31]``, ``presetn``, ``pclk``,
+                     ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
+                     ``[7]``, ``scan_out[0]`` to ``[7]``, ``apb_prdata[0]`` to ``[31]``,
+                     ``apb_pready``, ``apb_pslverr``
+======= ====== ===== =====================================================================
 
-Signals use met1 to met4 inside the block. Met5 is left to the SoC grid.
+On the abstract of run ``route-1``, ``make pin-check`` found all 350 signal pins as the
+table gives them.
+
+Routing and keep-outs
+---------------------
+
+Signals inside the block are routed on met1 to met4, and its clock nets on met3 and
+met4. Met5 carries only the block's power grid. The abstract therefore obstructs met1 to
+met4 over the whole outline and has no obstruction on met5. The SoC must route no
+signal across the block, and met5 over the block is left to the SoC grid.
+
+The ten SRAM macros lie in a north row, a south row and a pair at mid-height, with
+alternate macros mirrored so that neighbours share one slot for their control pins
+(specification, Floorplan). Each macro has a 10 um halo (``MACRO_HALO``), and soft
+placement blockages fill the slots between neighbours. No signal wire of the block may
+cross a macro on met1 to met3, and ``make macro-cross`` fails on any such wire in a
+routed DEF. Run ``signoff-2`` found none.
 
 Power
 -----
 
-The block's grid has met1 rails, met4 vertical straps and met5 horizontal straps at
-the SoC grid's pitch. The met5 straps are the block's supply pins for ``vccd1`` and
-``vssd1``, and the SoC grid joins them on met5, where its own straps continue them. The SRAMs are joined to the met4
-straps through their own met4 supply pins. Static IR drop is held within 3 % per rail
-inside the block, with each SRAM taken as 4 mW. The SoC's own drop above the met5
-pins adds to that figure, so the chip's budget must leave room for it.
+The block has one supply pair, ``vccd1`` and ``vssd1``, and one voltage domain. Its grid
+is as follows.
+
+====== =========== ======= ========= ===================================================
+layer  direction   width   pitch     use
+====== =========== ======= ========= ===================================================
+met1   horizontal  0.48 um cell rows standard-cell rails
+met4   vertical    1.6 um  54.28 um  straps over the logic, joined to met1 and met5
+met5   horizontal  1.6 um  27.2 um   straps over the whole block, which are its supply
+                                     pins
+====== =========== ======= ========= ===================================================
+
+The SRAMs' own met4 supply pins are joined to the met5 straps that cross them. The
+SoC grid connects to the block only at the met5 pins, and the abstract keeps a met5 pin
+for each net, so the SoC straps can overlap and continue them.
+
+Static IR drop inside the block is limited to 3 % per rail (54 mV at 1.8 V), with the
+grid fed at the met5 pins and each SRAM taken as 4 mW. Run ``signoff-1`` gave 0.060 % on
+``vccd1`` and 0.047 % on ``vssd1`` at 174.7 mW, on the routed database of run
+``route-1``. The block is flat, so the whole limit belongs to it, and the SoC's own drop
+above the met5 pins adds to these figures.
 
 Clocks and resets
 -----------------
 
-``clk`` (80 MHz) and ``pclk`` (50 MHz) are asynchronous. Every crossing between them
-goes through a two-flop synchronizer inside the block, so no timing relation is needed
-at the SoC level. Each reset must be held low for at least 60 ns (120 ns with the
-25 MHz test clocks). The block contains its own reset synchronizers.
+=========== ========= ========= =====================================================
+clock       func      shift     use
+=========== ========= ========= =====================================================
+``clk``     12.5 ns   40 ns     core, SRAMs and control registers (80 MHz in use)
+``pclk``    20 ns     40 ns     APB interface (50 MHz in use)
+=========== ========= ========= =====================================================
 
-Port budgets are 5.0 ns of input delay on the snapshot ports, 6.25 ns of output delay
-on the beam and map ports and 9 ns on the APB ports, all counted from the mean clock
-arrival at the block's registers. The timing models carry the block's insertion delay,
-so the SoC tree is balanced against them.
+``clk`` and ``pclk`` are asynchronous. Every crossing between them goes through a
+two-flop synchronizer inside the block or is held by one, and the block's constraints
+bound only its transit, so the SoC needs no timing relation between the two clocks.
+
+Both resets are active low and asynchronous, and the block contains its own reset
+synchronizers. ``rst_n`` resets the core and ``presetn`` the APB interface, and each is
+carried into the other domain inside the block. Each reset must be held low for at least
+three cycles of the slower clock:
+
+=================== ============================= ======================================
+use                 clocks                        minimum low time of each reset
+=================== ============================= ======================================
+functional          12.5 ns and 20 ns             60 ns
+scan shift          40 ns and 40 ns               120 ns
+=================== ============================= ======================================
+
+The SoC need not time the reset pins against either clock, because the block bounds
+only their transit, at 12.5 ns from the pin. In test mode the raw reset pins reach the
+flops in place of the synchronized resets, so both must be held high while a scan
+pattern is shifted.
+
+Register window
+---------------
+
+The block is an APB slave with a 12-bit byte address (``apb_paddr``). Every transfer is
+a whole 32-bit word, and bits 1:0 of the address are not decoded. The SoC decodes the
+block's window of 4 KB from its own address bits above bit 11 into ``apb_psel``, and
+passes bits 11:0 to ``apb_paddr`` unchanged. The window is best placed on a 4 KB
+boundary for that reason. Within the window the block decodes bits 11:2 itself:
+
+=============== ========================================================================
+offset          contents
+=============== ========================================================================
+0x000 to 0x028  registers ``ID`` to ``MAP`` (interface manual, Registers)
+0x400 to 0x7FC  steering table, 256 words
+any other       unmapped, the transfer completes with ``apb_pslverr`` and no effect
+=============== ========================================================================
+
+The SoC fabric must accept wait states and errors. A register access completes within
+12 ``pclk`` cycles of its setup phase, and a steering table access can first wait while
+the solver is busy, up to one gap (about 700 core cycles). Every transfer completes with
+``apb_pslverr`` until the core is ready after reset (interface manual, APB transfers).
+``ID`` reads 0x00534246.
+
+Port budgets
+------------
+
+The budgets below are those of the sign-off constraints (``seatbf_common.sdc`` among
+the views). The clocked budgets count from the mean clock arrival at the block's
+registers, not from the clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - ports
+     - clock
+     - max delay
+     - min delay
+   * - ``snap_valid``, ``snap_first``, ``snap_data``
+     - ``clk``
+     - 5.0 ns input
+     - 0.0 ns
+   * - ``beam_*``, ``map_*``
+     - ``clk``
+     - 6.25 ns output
+     - 0.0 ns
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``pclk``
+     - 9.0 ns input
+     - 0.0 ns
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - 9.0 ns output
+     - 0.0 ns
+   * - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 0.4 of the period, input or output
+     - 0.0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 0.4 of the period, input or output
+     - 0.0 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - 12.5 ns from the pin
+     - no hold check
+
+Every input is driven by ``sky130_fd_sc_hd__buf_2``, every output sees 15 fF, and the
+maximum transition is 1.5 ns. The clocks carry 0.4 ns (``clk``) and 0.6 ns (``pclk``) of
+setup uncertainty and 0.05 ns of hold uncertainty. Every path is derated by 5 % early
+and late, and the SRAMs' cell delays by 10 %.
+
+Because the budgets count from the registers, the SoC balances its clock tree against
+the block's insertion delay. Its target is 3.0 ns at ss, and the current figures of
+insertion and skew are in the targets table of the README.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the base revision's final database into
+``views`` under the flow's build folder (``build/flow/views`` unless ``VIEWS`` names
+another), and fails if any of them is missing or empty. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``seatbf.gds``
+     - merged layout, SRAMs included
+   * - ``seatbf.lef``
+     - abstract with the outline, signal pins, met5 supply pins and obstructions on
+       met1 to met4
+   * - ``seatbf.v``
+     - netlist for timing and simulation, without taps, fill and decap
+   * - ``seatbf_pg.v``
+     - netlist with supply connections
+   * - ``seatbf_ss_100C_1v60.lib``, ``seatbf_tt_025C_1v80.lib``,
+       ``seatbf_ff_n40C_1v95.lib``
+     - timing model at ss, tt and ff
+   * - ``seatbf_ss_100C_1v60.spef``, ``seatbf_tt_025C_1v80.spef``,
+       ``seatbf_ff_n40C_1v95.spef``
+     - parasitics extracted with the kit's max, nominal and min rules
+   * - ``seatbf_func_plain.sdc``, ``seatbf_shift_plain.sdc``
+     - plain SDC of the functional and shift modes
+   * - ``seatbf.sdc``, ``seatbf_shift.sdc``, ``seatbf_common.sdc``
+     - sign-off constraints, for reference
+
+The abstract and netlists are written in one session, and each corner's parasitics
+and timing model in a session of its own, because with a second corner loaded the
+model would take the latest clock-to-output of both. A corner's session fails if the
+extraction finds no wire, so the views come only from a routed database
+(``VIEWS_PARASITICS=placement`` gives placement estimates, for trials only). Each timing
+model is written with the constraints of the final database, at the functional clock
+periods, and with propagated clocks, so its arcs from the clock pins include the
+insertion delay. The models carry no derate. ``make views`` therefore also fails if
+any output port can be reached from an SRAM, whose 10 % derate a model would miss.
+
+The sign-off constraints source procedures of the sign-off command, which place every
+clocked budget at the register nearest the mean clock arrival. In the plain SDC those
+procedures are resolved. Each budget names that register's clock pin, and every figure
+is a number. It is written for each mode with all three corners and their parasitics
+loaded, so that one reference register serves every corner. The plain SDC is therefore
+valid only with the netlist and parasitics that it was written with, and it is written
+again with the other views whenever the layout changes.
+
+``make views-sdc-check`` times the final database with each plain SDC and with the
+sign-off SDC of its mode, at each corner on the views' parasitics. It fails if the worst
+setup or hold slack of a clock or through a port differs by more than 5 ps, or if a line
+of the plain SDC is not an SDC command with plain values. ``make views-sdc-check-fault``
+moves the input delay of ``snap_data[0]`` by 0.1 ns and adds a variable in a copy of the
+plain SDC, and expects the check to fail on both.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - revision
+     - base
+     - ECO
+   * - RTL
+     - frozen RTL (``rtl/``)
+     - frozen RTL with the pivot floor patch (``make eco-rtl``)
+   * - layout
+     - full flow
+     - gates added to the base's routed database (``make eco-layout``)
+   * - ``CTRL.PIVOT_FLOOR_EN``
+     - reads 0, ignores writes
+     - read and write, reset 0
+   * - build
+     - ``make signoff``, ``make views``
+     - ``make signoff-eco``
+
+In the ECO revision, when ``CTRL.PIVOT_FLOOR_EN`` is set, a column pivot below 2^7,
+which is 2^-12 of the pivot's full scale, is read as 2^7. The pivot unit then takes the
+floor for the reciprocal square root and the reciprocal of that column, and a
+near-singular bin gets new weights instead of keeping its old ones. Zero and negative
+pivots are floored too. The bit is copied into a second flop when each bin's solve
+starts, so a write takes effect at the next solve and a running solve keeps its value for
+all its columns (interface manual, Registers, and specification, Pivot floor).
+
+With the bit clear the ECO revision behaves as the base. ``make eco-equiv`` proves the
+ECO RTL equal to the frozen RTL with both added flops held at 0, in the functional and
+the shift mode. Run ``eco-2`` proved the same for a patched layout netlist against the
+netlist of a stand-in base (Verification, ECO revision).
+
+The ECO revision is not synthesized or placed again. ``make eco-layout`` adds a few
+gates to the base's routed database (95 cells in run ``eco-2``) and routes only the
+nets whose pins changed. Its sign-off configuration (``signoff/seatbf_eco.toml``) keeps
+the base's ports, pins, pin order, outline, placement, clock tree and met5 power grid,
+with only the two new flops and the fill excepted. ``make eco-count`` limits the cells
+added or resized to 150 and those moved to 400. Both revisions therefore share one
+abstract outline, one pin order and one grid. The GDS, netlists, parasitics, timing
+models and plain SDC are those of each revision's own database, and the SoC takes the
+whole set from one revision. ``make views`` writes the base's views by default.
+``VIEWS_ODB``, ``VIEWS_SDC``, ``VIEWS_GDS`` and ``VIEWS`` can name the ECO revision's
+final database in the flow's ``eco`` variant instead. No views of the ECO revision
+have been written yet.
+
+A chip team takes the base revision until the floor has been validated on the ECO
+revision's own sign-off. The ECO revision can replace it later without a change to the
+SoC floorplan, pin connections or grid, and software that leaves
+``CTRL.PIVOT_FLOOR_EN`` clear sees the base's behaviour. The ``ID`` register carries no
+revision field. Software tells the revisions apart by writing ``CTRL.PIVOT_FLOOR_EN``
+and reading it back.
 
 Test
 ----
 
-In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
+In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz.
 ``scan_in[i]`` feeds chain *i* and ``scan_out[i]`` ends it. Chains 0 to 6 are clocked by
-``clk`` and chain 7 by ``pclk``. Each unit's clock gate opens on ``scan_en``, and
-``test_mode`` routes the raw reset ports to the flops.
+``clk`` and chain 7 by ``pclk``, so no chain crosses a clock domain. Each unit's clock
+gate opens on ``scan_en``, and ``test_mode`` routes the raw reset pins to the flops. In
+functional use both are 0 and ``scan_out`` has no meaning.
 
-Software
+Bring-up
 --------
 
 After ``rst_n`` is released the block clears its memories for 512 cycles, and
-``STATUS.CORE_READY`` rises. Until then every APB transfer fails with ``apb_pslverr``.
-Software then loads the 256 words of the steering table, writes ``COV_CFG`` and the
-breathing settings, and sets ``CTRL.SOLVE_EN``.
+``STATUS.CORE_READY`` then rises. Software loads the 256 words of the steering table,
+writes ``COV_CFG`` and the breathing settings, and sets ``CTRL.SOLVE_EN``. The
+steering table is not cleared by reset.
 
-The reset value of ``DIAG_LOAD`` gives 16 units of diagonal loading, which is about
-twice the residue that rounded forgetting leaves on an off-diagonal entry. Bins that
-fall silent after activity then reach a non-positive pivot and are abandoned, so
-software should write ``DIAG_LOAD`` at 0x300 or more. Noise-free single targets need
-about 0x1000.
+The reset value of ``COV_CFG.DIAG_LOAD`` (0x100) adds one unit to each diagonal entry at
+every update. The model's tests use a loading of 0x300 for bins that fall silent after
+activity and 0x1000 for single noise-free targets, and every solve in those tests
+completes. Software sets the loading for its own scene.
+
+Open items
+----------
+
+The block is not signed off. The open items are listed in the README (Status), with
+their current figures in its table of targets. Those that the sign-off command reports
+have a row in ``signoff/pending``. The open items are:
+
+* the die area and the plan's starting utilization, which are not met,
+* setup at ss and the slew and load limits on the routed database, on which no timing
+  ECO on extracted parasitics has run yet,
+* antennas, left without repair on the routed database,
+* the setup slack kept for the pivot floor in recurrence stage 1,
+* the clock tree's insertion at ss and its skew on the final database,
+* the views of the current routed database and their checks, which had not finished
+  when run ``signoff-2`` was recorded,
+* the ECO revision on a routed base of the current RTL, and its sign-off (``make
+  signoff-eco`` has not been run).
+
+The following are outside what the block's own runs cover:
+
+* No silicon exists.
+* The SRAM kit has a typical timing view only, which every corner uses. The sign-off
+  constraints widen the SRAMs' derate to 10 % for that reason, and the timing of every
+  path through an SRAM is an estimate.
+* The block has not been timed flat inside the SoC. Its plain SDC has been compared
+  with the sign-off constraints only on the database of run ``route-1``, and its timing
+  models have not been compared with flat timing.
+* The ECO revision's layout netlist has been proved against its base only on a
+  stand-in base (run ``eco-2``), in functional mode. Its layout there was not clean.

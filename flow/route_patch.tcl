@@ -2,8 +2,8 @@
 # ECO and the functional ECO.
 
 # detailed_route with the given arguments. A pin without access point (DRT-1231) stops the router, on
-# nets that the stage did not touch as well: the nets of the named instance then lose their wires and the
-# router starts again, three times at most. The router's output goes to log as well, where the last such pin's
+# nets that the stage did not touch as well: the nets around the named instance then lose their wires and
+# the router starts again, three times at most. The router's output goes to log as well, where the last such pin's
 # name is read back.
 proc route_patch {log args} {
   set block [ord::get_db_block]
@@ -30,15 +30,38 @@ proc route_patch {log args} {
     if {$inst eq "NULL"} {
       utl::error FLW 962 "DRT-1231 names $name, which is not in the database"
     }
-    set cleared 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    # the first retry clears the instance's own nets; a pin that still has no access gets the nets of every
+    # cell within 10 um, then 30 um, cleared as well
+    set reach [lindex {0 0 10 30} $round]
+    set box [$inst getBBox]
+    set margin [expr {$reach * [$block getDbUnitsPerMicron]}]
+    set nets {}
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin ||
+          [$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
       }
     }
-    utl::warn FLW 963 "DRT-1231 on $name in round $round: $cleared of its nets lose their wires, and the router starts again"
+    set nets [lsort -unique $nets]
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    # the cleared nets get new guides: each is marked for the global router by taking one pin off and back on
+    global_route -start_incremental
+    foreach net $nets {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental -allow_congestion
+    utl::warn FLW 963 "DRT-1231 on $name in round $round: [llength $nets] nets within $reach um lose their wires, and the router starts again"
   }
   utl::error FLW 964 "the router stopped on pins without access point three times"
 }
