@@ -142,13 +142,15 @@ export SKIP_ECO ?= 0
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_TNS_END_PERCENT ?= 100
 export ECO_MAX_ITERATIONS ?= 1500
-# each round extracts the routed wire again, so the second sees the routes of the first round's buffers
-export ECO_ROUNDS ?= 2
-# antennas left on the routed wire are repaired before fill by a stage of its own (flow/antenna_drt.tcl), each
-# round followed by the router again and saved, since the stock rounds inside the routing stage stopped on a
-# global-route heap underflow and lost the whole detailed route (route-5)
+# each round extracts the routed wire again and routes the whole block once more, about 70 minutes
+export ECO_ROUNDS ?= 1
+# the stock antenna rounds inside the routing stage stopped on a global-route heap underflow and lost route-5's
+# whole detailed route. Diodes now go in during the timing ECO, on the routed wire before the block is routed
+# again. The antenna stage (flow/antenna_drt.tcl) can add rounds of diodes with an incremental route each, but
+# an incremental route of the ECO's changes did not converge (42,105 violations after eight iterations), so it
+# runs none and only reports
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/final.tcl

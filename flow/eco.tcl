@@ -262,16 +262,35 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-utl::info FLW 951 "$added cells added, $moved changed or moved, [llength $changed] nets routed again"
+utl::info FLW 951 "$added cells added, $moved changed or moved, [llength $changed] nets with new pins"
+
+# The global router gets every net's guides from the database, so that the changed nets are routed round
+# the others' demand. This session's router holds no route of the loaded database otherwise.
+set guide_file $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)].guide
+set handle [open $guide_file w]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set guides [$net getGuides]
+  if {![llength $guides]} continue
+  set text "[$net getName]\n(\n"
+  foreach guide $guides {
+    set box [$guide getBox]
+    append text "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]\n"
+  }
+  append text ")\n"
+  puts -nonewline $handle $text
+}
+close $handle
+read_guides $guide_file
+file delete $guide_file
+
+# each changed net is marked for the incremental route by taking one pin off and back on
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-# The global router's incremental mode starts only now: with it on during the repair, the removal of a
-# buffer stopped the router in its net removal (a segmentation fault), since this session's router holds no
-# route of the loaded database. Each changed net is marked for it by taking one pin off and back on.
 global_route -start_incremental
 foreach net $changed {
   set iterm [lindex [$net getITerms] 0]
@@ -282,10 +301,27 @@ foreach net $changed {
 }
 global_route -end_incremental
 
+# Antenna diodes go in on the routed wire, before it is taken up.
+set inserted [repair_antennas_plain]
+utl::info FLW 958 "antenna repair on the routed wire returned $inserted"
+check_placement -verbose
+
+# The detailed route starts again from the guides. Routed incrementally, the first round's changes on
+# route-5 (398 cells added, 706 resized or moved, 3,318 nets) still had 42,105 violations after eight
+# iterations, nine tenths of them shorts on met1 to met3, where route-5's own route from the same guides had
+# converged to none; so every signal wire is taken up.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 set stem [file rootname $::env(ECO_OUT)]
 route_patch $::env(LOG_DIR)/${stem}_drt.log -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 952 "nets are left unrouted after the timing ECO"
 }
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
