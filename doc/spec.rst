@@ -375,7 +375,8 @@ their own status back. Every net whose pins changed loses its wire, and ``global
 -end_incremental`` and ``detailed_route`` route them again, with up to
 ``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds of antenna repair and detailed routing. When the
 router stops on a pin without access point (DRT-1231), the nets of that pin's instance
-lose their wires too and the router starts again, at most three times. Fill is placed
+lose their wires too, get new guides, and the router starts again. A second and a third
+stop clear the nets of every cell within 10 um and then 30 um. Fill is placed
 again and the result is written as the variant's ``6_1_fill.odb``, from which
 ``do-6_report`` and ``do-gds`` write ``6_final`` (database, DEF, netlist and GDS). ``ECO_ROUTE=0`` stops before the route and writes the placed
 database to ``build/flow/eco/eco_placed.odb``.
@@ -734,7 +735,21 @@ heavier reserve 30 % of the wire is on met1 and the detailed route converges (ru
 ``route-5``). The clock nets are routed alone first, and the detailed router gets those
 guides in place of the main route's, because the main route's rounds of rip-up send
 trunk nets round the solver centre (run ``grt-14``). The trunk's wide rule is off during
-the global route and back on for the detailed route. The grid has met1 rails, met4 vertical straps every 54.28 um
+the global route and back on for the detailed route.
+
+The detailed route is followed by a timing ECO on parasitics extracted from it. A port
+that lost its buffer gets one back, and buffers that lie more than 300 um off their
+net's path are removed, because the global route stage's repair had put long-wire buffers
+on detoured routes (527 on ``route-5``, up to 2.8 mm off). Slew and load are then
+repaired, setup in func mode (``scan_en`` and ``test_mode`` at 0) with 1.0 ns more
+uncertainty at the stage 1 registers, and hold with both free. The nets that the repair
+changes are estimated from placement, and every other net keeps its extracted
+parasitics. New and resized cells are legalized with the rest locked, the changed nets
+get guides from an incremental global route that reads every net's guides first,
+antenna diodes go in on the routed wire, and the whole block is routed again from the
+guides. An incremental detailed route of the same changes did not converge.
+
+The grid has met1 rails, met4 vertical straps every 54.28 um
 over the logic, and met5 horizontal straps every 27.2 um over the whole block, which
 are the supply pins. The SRAMs' met4 supply pins join the met5 straps that cross them.
 The block is flat, so the whole IR-drop limit of 3 % (54 mV at 1.8 V) belongs to it,

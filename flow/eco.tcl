@@ -202,6 +202,7 @@ if {![llength $stage1_clocks]} {
 set_clock_uncertainty -setup 1.4 $stage1_clocks
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_END_PERCENT) \
   -max_iterations $::env(ECO_MAX_ITERATIONS) -verbose
+report_corners "func mode, setup repaired"
 unset_clock_uncertainty -setup $stage1_clocks
 unset_case_analysis $mode_ports
 repair_timing -hold -hold_margin 0.05 -verbose
@@ -301,9 +302,23 @@ foreach net $changed {
 }
 global_route -end_incremental
 
-# Antenna diodes go in on the routed wire, before it is taken up.
+# Antenna diodes go in on the routed wire, before it is taken up. The repair's own placement of the
+# diodes ignores the padding beside tie cells, so they are legalized again with every other cell locked.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set existing $inst 1
+  }
+}
 set inserted [repair_antennas_plain]
 utl::info FLW 958 "antenna repair on the routed wire returned $inserted"
+foreach inst [dict keys $existing] {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst [dict keys $existing] {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # The detailed route starts again from the guides. Routed incrementally, the first round's changes on
