@@ -265,25 +265,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 951 "$added cells added, $moved changed or moved, [llength $changed] nets with new pins"
 
-# The global router gets every net's guides from the database, so that the changed nets are routed round
-# the others' demand. This session's router holds no route of the loaded database otherwise.
-set guide_file $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)].guide
-set handle [open $guide_file w]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set guides [$net getGuides]
-  if {![llength $guides]} continue
-  set text "[$net getName]\n(\n"
-  foreach guide $guides {
-    set box [$guide getBox]
-    append text "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]\n"
-  }
-  append text ")\n"
-  puts -nonewline $handle $text
-}
-close $handle
-read_guides $guide_file
-file delete $guide_file
+# the changed nets are routed round every other net's demand
+read_database_guides $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)].guide
 
 # each changed net is marked for the incremental route by taking one pin off and back on
 foreach net $changed {
@@ -325,13 +308,7 @@ check_placement -verbose
 # route-5 (398 cells added, 706 resized or moved, 3,318 nets) still had 42,105 violations after eight
 # iterations, nine tenths of them shorts on met1 to met3, where route-5's own route from the same guides had
 # converged to none; so every signal wire is taken up.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+remove_signal_wires
 set stem [file rootname $::env(ECO_OUT)]
 route_patch $::env(LOG_DIR)/${stem}_drt.log -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1

@@ -265,9 +265,11 @@ if {![llength $constants]} {
 }
 
 # global routing follows every edit from here on
+source flow/route_patch.tcl
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+read_database_guides $::out/base.guide
 global_route -start_incremental
 
 # CTRL.PIVOT_FLOOR_EN: write data bit 1 under the load enable of ctrl_solve_en, on a flop of its type
@@ -510,8 +512,10 @@ global_route -end_incremental
 say "global route [expr {[clock seconds] - $start}] s"
 flush $report
 
-# a pin without access point (DRT-1231) stops the router (see route_patch.tcl)
-source flow/route_patch.tcl
+# An incremental detailed route of this patch on route-1 stalled at about 830 violations from its fifth
+# iteration (run eco-2), and one of the timing ECO's changes at 42,105, so the block is routed again from
+# the guides. A pin without access point (DRT-1231) stops the router (see route_patch.tcl).
+remove_signal_wires
 set route_args [list -output_drc $::out/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 route_patch $::out/detailed_route.log {*}$route_args
 say "detailed route [expr {[clock seconds] - $start}] s"

@@ -87,3 +87,35 @@ proc repair_antennas_plain {args} {
   }
   return $inserted
 }
+
+# Every net's guides from the database into the global router, so that an incremental global route goes
+# round the other nets' demand. A session that loads a routed database holds no global route otherwise.
+proc read_database_guides {guide_file} {
+  set handle [open $guide_file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set guides [$net getGuides]
+    if {![llength $guides]} continue
+    set text "[$net getName]\n(\n"
+    foreach guide $guides {
+      set box [$guide getBox]
+      append text "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]\n"
+    }
+    append text ")\n"
+    puts -nonewline $handle $text
+  }
+  close $handle
+  read_guides $guide_file
+  file delete $guide_file
+}
+
+# every signal wire taken up, for a detailed route from the guides
+proc remove_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
