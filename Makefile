@@ -313,6 +313,12 @@ pin-check-fault:
 signoff: $(RESULTS)/6_final.gds
 	scripts/signoff.sh
 
+# hand-off views of the eco revision's final database
+.PHONY: views-eco
+views-eco:
+	$(MAKE) --no-print-directory views VIEWS=$(FLOW_BUILD)/views_eco VIEWS_ODB=$(ECO_RESULTS)/6_final.odb \
+	  VIEWS_SDC=$(ECO_RESULTS)/6_final.sdc VIEWS_GDS=$(ECO_RESULTS)/6_final.gds
+
 # the eco revision on the base's final database, with its own configuration and checks
 .PHONY: signoff-eco
 signoff-eco: $(RESULTS)/6_final.gds

@@ -6,6 +6,9 @@ log_dir=build/signoff_run
 source scripts/steps.sh
 results=$(make -s print-results)
 
+# the hand-off views first, since the command's rebuilt check compares the committed ones with them
+step views make views NUM_CORES=4
+
 # every check of the sign-off command, then the project's own
 sign_off() {
   signoff run signoff/seatbf.toml -j "${SIGNOFF_CORES:-8}" --record | tee "$log_dir/signoff.out"
@@ -23,7 +26,6 @@ step macro-cross make macro-cross ROUTE_DEF="$results/6_final.def"
 step scan-shift make scan-shift SCAN_ODB="$results/6_final.odb" VERIF=build/verif_final
 step xprop make xprop
 step port-trace-compare make port-trace-compare TRACE_NETLIST="$results/6_final.v"
-step views make views NUM_CORES=1
 step views-sdc-check make views-sdc-check NUM_CORES=1
 step pin-check make pin-check
 

@@ -7,8 +7,9 @@ source scripts/steps.sh
 results=$(make -s print-results)
 eco_results=${results%/base}/eco
 
-# every later check reads the eco layout
+# every later check reads the eco layout and its views
 step eco-layout make eco-layout
+step views-eco make views-eco NUM_CORES=4
 if [ "$failed" -ne 0 ]; then
   echo "signoff-eco: $passed passed, $failed failed"
   exit 1
