@@ -255,8 +255,12 @@ VIEW_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v $(DESIGN_NAM
   seatbf.sdc seatbf_shift.sdc seatbf_common.sdc $(foreach mode,$(VIEWS_MODES),$(DESIGN_NAME)_$(mode)_plain.sdc)
 VIEWS_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_SDC) VIEWS_DIR=$(VIEWS) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) $(OPENROAD) flow/views.tcl
+# the views are written again only when the database or their scripts change
 .PHONY: views
-views: $(VIEWS_GDS) $(ADDITIONAL_LIBS)
+views: $(VIEWS)/views.done
+$(VIEWS)/views.done: $(VIEWS_GDS) $(VIEWS_ODB) $(VIEWS_SDC) $(ADDITIONAL_LIBS) flow/views.tcl \
+  constraints/seatbf.sdc constraints/seatbf_shift.sdc constraints/seatbf_common.sdc
+	rm -f $@
 	mkdir -p $(VIEWS)
 	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	$(VIEWS_RUN)
@@ -266,6 +270,7 @@ views: $(VIEWS_GDS) $(ADDITIONAL_LIBS)
 	cp constraints/seatbf.sdc constraints/seatbf_shift.sdc constraints/seatbf_common.sdc $(VIEWS)/
 	@for view in $(VIEW_FILES); do test -s $(VIEWS)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; done
 	@echo "views: $(words $(VIEW_FILES)) views in $(VIEWS)"
+	touch $@
 
 # the plain constraints read alone against the sign-off ones, worst slack by clock and by port at each corner
 SDC_CHECK_ODB ?= $(VIEWS_ODB)
