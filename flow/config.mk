@@ -144,11 +144,14 @@ export ECO_TNS_END_PERCENT ?= 100
 export ECO_MAX_ITERATIONS ?= 1500
 # each round extracts the routed wire again and routes the whole block once more, about 70 minutes
 export ECO_ROUNDS ?= 1
+# 1 puts antenna diodes in on the routed wire before the block is routed again. With the 5,992 diodes that
+# route-5 took, that route still had 14,247 violations after eight iterations, against 1,749 after seven on
+# route-5 itself (run eco-3), so antennas stay open
+export ECO_ANTENNA_DIODES ?= 0
 # the stock antenna rounds inside the routing stage stopped on a global-route heap underflow and lost route-5's
-# whole detailed route. Diodes now go in during the timing ECO, on the routed wire before the block is routed
-# again. The antenna stage (flow/antenna_drt.tcl) can add rounds of diodes with an incremental route each, but
-# an incremental route of the ECO's changes did not converge (42,105 violations after eight iterations), so it
-# runs none and only reports
+# whole detailed route. The antenna stage (flow/antenna_drt.tcl) can add rounds of diodes with an incremental
+# route each, but an incremental route of the timing ECO's changes did not converge (42,105 violations after
+# eight iterations, run eco-3), so it runs none and only reports
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
 

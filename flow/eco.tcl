@@ -285,24 +285,27 @@ foreach net $changed {
 }
 global_route -end_incremental
 
-# Antenna diodes go in on the routed wire, before it is taken up. The repair's own placement of the
-# diodes ignores the padding beside tie cells, so they are legalized again with every other cell locked.
-set existing [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set existing $inst 1
+# Antenna diodes go in on the routed wire, before it is taken up, when ECO_ANTENNA_DIODES is 1. The repair's
+# own placement of the diodes ignores the padding beside tie cells, so they are legalized again with every
+# other cell locked.
+if {$::env(ECO_ANTENNA_DIODES)} {
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set existing $inst 1
+    }
   }
+  set inserted [repair_antennas_plain]
+  utl::info FLW 958 "antenna repair on the routed wire returned $inserted"
+  foreach inst [dict keys $existing] {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst [dict keys $existing] {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-set inserted [repair_antennas_plain]
-utl::info FLW 958 "antenna repair on the routed wire returned $inserted"
-foreach inst [dict keys $existing] {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst [dict keys $existing] {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # The detailed route starts again from the guides. Routed incrementally, the first round's changes on
 # route-5 (398 cells added, 706 resized or moved, 3,318 nets) still had 42,105 violations after eight
