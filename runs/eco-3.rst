@@ -44,8 +44,11 @@ route of the changed nets                     first iteration, then DRT-1231 on
 the same, restarted after the pin's nets      97,692, 59,117, 56,800, 48,223, 45,504,
 were cleared                                  43,778, 42,803 and 42,105 violations, nine
                                               tenths shorts on met1 to met3; stopped
-the same repair, antenna diodes on the        the block routed again from the guides
-routed wire, every signal wire taken up
+the same repair, 5,992 antenna diodes on the  168,385, 103,076, 95,096, 42,962, 25,868,
+routed wire, every signal wire taken up and   19,181, 16,388 and 14,247 violations, against
+the block routed again from the guides        route-5's 144,798 to 1,155 in as many
+                                              iterations from the same guides; stopped
+the same, without the diodes                  see Results
 ============================================= ================================================
 
 The removal now runs before the global router's incremental mode starts, and the changed

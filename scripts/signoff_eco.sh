@@ -27,5 +27,7 @@ command_pid=$!
 step eco-count make eco-count
 step eco-equiv make eco-equiv EQUIV_BASE_NETLIST="$results/6_final.v" EQUIV_ECO_NETLIST="$eco_results/6_final.v"
 step scan-shift make scan-shift SCAN_ODB="$eco_results/6_final.odb" VERIF=build/verif_eco VERIF_THREADS=1
+step stage1 make stage1 STAGE1_ODB="$eco_results/6_final.odb" STAGE1_SPEF="$eco_results/6_final.spef" NUM_CORES=1
+step port-trace-compare make port-trace-compare TRACE_NETLIST="$eco_results/6_final.v" VERIF_THREADS=1
 
 finish "$command_pid"
