@@ -314,7 +314,7 @@ pin-check-fault:
 	@echo "pin-check-fault: the swapped pins were caught"
 
 # the sign-off command with every check, then the project's own checks on the final database
-.PHONY: final signoff print-results
+.PHONY: final signoff print-results print-views
 signoff: $(RESULTS)/6_final.gds
 	scripts/signoff.sh
 
@@ -332,11 +332,16 @@ signoff-eco: $(RESULTS)/6_final.gds
 print-results:
 	@echo $(RESULTS)
 
+print-views:
+	@echo $(VIEWS)
+
 # clock skew, insertion, sink slew and port register arrival by corner and mode against the plan
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_PARASITICS ?= placement
+# one extraction per corner, with CORNER in place of the corner's name, for CLOCK_PARASITICS=spef
+CLOCK_SPEF ?=
 clock-report:
-	CLOCK_ODB=$(CLOCK_ODB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_LOG_DIR=$(FLOW_BUILD)/clock \
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_LOG_DIR=$(FLOW_BUILD)/clock \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) OPENROAD='$(OPENROAD)' tclsh scripts/clock_report.tcl
 
 # the same report must fail with targets of 1 ps for skew and sink slew and 1 ps for the port registers,

@@ -20,7 +20,8 @@ step signoff sign_off > "$log_dir/signoff.step" 2>&1 &
 command_pid=$!
 
 step check-floorplan make check-floorplan CHECK_ODB="$results/6_final.odb" NUM_CORES=1
-step clock-report make clock-report CLOCK_ODB="$results/6_final.odb" NUM_CORES=1
+step clock-report make clock-report CLOCK_ODB="$results/6_final.odb" CLOCK_PARASITICS=spef \
+  CLOCK_SPEF="$(make -s print-views)/seatbf_CORNER.spef" NUM_CORES=1
 step stage1 make stage1 STAGE1_ODB="$results/6_final.odb" STAGE1_SPEF="$results/6_final.spef" NUM_CORES=1
 step macro-cross make macro-cross ROUTE_DEF="$results/6_final.def"
 step scan-shift make scan-shift SCAN_ODB="$results/6_final.odb" VERIF=build/verif_final
