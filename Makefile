@@ -532,7 +532,8 @@ ECO_BASE_ODB ?= $(RESULTS)/6_final.odb
 ECO_BASE_SDC ?= $(RESULTS)/6_final.sdc
 ECO_DIR = $(FLOW_BUILD)/eco
 ECO_NETLIST = $(ECO_RESULTS)/6_0_eco.v
-ECO_THREADS ?= 2
+# the stage routes the whole block again, so it takes the detailed route's threads
+ECO_THREADS ?= $(ROUTE_CORES)
 ECO_FANOUT ?= 16
 # 0 stops after the netlist edit and legalization and writes the placed database, for a look at the patch
 ECO_ROUTE ?= 1
