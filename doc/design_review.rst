@@ -169,8 +169,14 @@ Design review
        larger core costs slack.
      - medium
      - The post-route timing ECO repairs on extracted parasitics. 28 % was not
-       routable.
-     - ``slack`` check; the ECO stage's report
+       routable. On route-5 the ECO removes 527 long-wire buffers that the global route
+       stage left up to 2.8 mm off their nets' path, puts back two port buffers, and
+       repairs setup in func mode with 1.0 ns more uncertainty at the recurrence's stage 1
+       registers: func setup at ss from -1.984 to -0.043 ns on its own estimate. Neither an
+       incremental route of its changes (42,105 violations after eight iterations) nor a
+       new route of the whole block from the guides (10,771 after eight, against 1,155 for
+       route-5) converged, so no routed database has the repair yet (``eco-3``).
+     - ``slack`` check; the ECO stage's report; run ``eco-3``
    * - D1
      - The detailed route of ``route-2`` stalls at 1,765 violations after 14 iterations
        in a 400 x 400 um area of the solver's centre, where the work matrix's read ports
@@ -262,8 +268,13 @@ Design review
        the rest is repaired on the routed wire after detailed routing, ahead of fill. On
        the routed wire of ``route-5`` the stock round placed 6,817 diodes for 1,998
        violations, and its second round stopped the stage on a global-route heap
-       underflow. The rounds now run in a stage of their own that saves each round.
-     - ``antenna`` and ``slack`` checks; runs ``grt-8``, ``grt-9`` and ``route-5``
+       underflow. The rounds now run in a stage of their own that saves each round. Its
+       router stopped on a pin without access point (DRT-1231), and incremental detailed
+       routes do not converge on this block. With the 5,992 diodes that the repair put on
+       route-5's routed wire, a new route of the whole block from the guides still had
+       14,247 violations after eight iterations (``eco-3``), so the antennas stay open.
+     - ``antenna`` and ``slack`` checks; runs ``grt-8``, ``grt-9``, ``route-5`` and
+       ``eco-3``
    * - D6
      - 172,376 cells with two lanes, 4.5 times the statement of work's estimate, the
        solver alone 86,227.

@@ -4,7 +4,7 @@ eco-3: the timing ECO on route-5's extracted parasitics
 This run is the new timing ECO stage (``flow/eco.tcl``) on the detailed route of
 ``route-5`` (``5_2_route_drt.odb`` in build folder ``r1``), with the parasitics that
 ``flow/extract.tcl`` wrote from it, on 12 threads. It took several attempts, listed below
-with what each found. The last one ran the stage of commit a2dc55d by hand with the
+with what each found. The last one ran the stage of commit 3aa06fd by hand with the
 stage's own file names (``ECO_IN=5_2_eco_0.odb``, a copy of the detailed route, and
 ``ECO_SPEF_STEM=5_2_extract_1``, copies of the parasitics extracted from it).
 
@@ -48,7 +48,7 @@ the same repair, 5,992 antenna diodes on the  168,385, 103,076, 95,096, 42,962, 
 routed wire, every signal wire taken up and   19,181, 16,388 and 14,247 violations, against
 the block routed again from the guides        route-5's 144,798 to 1,155 in as many
                                               iterations from the same guides; stopped
-the same, without the diodes                  see Results
+the same, without the diodes                  see Route
 ============================================= ================================================
 
 The removal now runs before the global router's incremental mode starts, and the changed
@@ -82,3 +82,29 @@ the repair's 0.05 ns margin. The first line is in the flow's constraints, which 
 scan enables at the core period. Ten of the 527 detoured buffers were not found by name
 in the first attempts, where names with escaped brackets were passed as text; the stage
 now passes the timer's own instances.
+
+Route
+-----
+
+Without the diodes, the block's route from the guides after the repair gives these
+violations by iteration, against route-5's own route from the guides of ``grt-14``::
+
+   iteration   0        1       2       3       4       5       6       7       8
+   eco-3       154,851  92,419  86,249  34,752  18,765  14,618  12,764  11,634  10,771
+   route-5     144,798  79,893  72,416  23,812   8,108   3,468   1,749   1,155     712
+
+After eight iterations 3,220 of the shorts are on met1, 2,698 on met2, 2,345 on met3 and
+591 on met4, with 1,900 spacing violations. The wire is 10.01 m, against 10.63 m on
+route-5, because the removed buffers' detours are gone. The router loses about 8 % of its
+violations an iteration from the sixth on, so it will not reach zero within the 25
+iterations that the flow allows. With the diodes it was no better (14,247 after the
+seventh iteration).
+
+The changed nets' guides come from an incremental global route over every other net's
+guides, which prints no overflow figure, and the 398 new buffers were legalized among
+locked cells, so where the new demand lands is not known yet. A full global route of the
+repaired netlist, with the stage's repair moved ahead of the first detailed route, is
+the next step: route-5 converged from a full global route with 234 tracks of overflow.
+
+Not run: the antenna stage, fill and the final report on a converged route; sign-off on
+the ECO's database beyond the checks listed below.

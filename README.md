@@ -22,28 +22,25 @@ products' other operand held, while all writes share one load line (both D1). Ev
 stays cycle-exact against the traces recorded from the frozen RTL on every bench run, and
 bench, coverage and mutants pass on commit `34446f2`, which holds all three.
 
-The last whole sign-off run is `signoff-1` (commit `27ed244`, `runs/signoff-1.rst`), on the
-routed database of run `route-1` (commit `95807ce`) with the final stage rebuilt, with a
-report for every check and every miss in `signoff/pending`. The block is **not signed
-off**: setup, hold, slew and load fail there on nets that the global route of `route-1`
-sent around its overflow, and neither the RTL changes nor the later flow is in a routed
-database yet. Where the measured column below names a later run, that run's figure is
-on placement or global-route parasitics.
+The last whole sign-off run is `signoff-2` (`runs/signoff-2.rst`), `make signoff` on the
+final database of run `route-5`, the current RTL routed in detail to zero router
+violations. The block is **not signed off**. That run gave SIGNOFF FAIL only on five
+pending rows that no longer had anything to cover (since removed), and open items on
+setup (-2.274 ns at ss), slew and load, antennas (1,998 nets) and the die-area goal. Hold
+is met at every corner, and the RTL match, LVS, DRC, routing, the `clocks` check and IR
+drop pass, with no signal wire over a macro. Stages up to the detailed route of that
+database were made by earlier commits' flow, as its record says.
 
-The current RTL now routes in detail. Under route-1's heavier global-route reserve (0.45,
-0.35, 0.1 and 0.1 on met1 to met4), with the trunk's wide rule off during the global route,
-a new placement of the current RTL routes globally with 234 tracks of overflow (`grt-14`),
-and its detailed route converges to zero violations in 17 iterations and 62 minutes, with
-30 % of the wire on met1 (`route-5`, `runs/route-5.rst`). The stock antenna round inside
-the routing stage then stopped on a global-route heap underflow and lost that database, so
-the route was started again, and the antenna rounds now run in a stage of their own.
-That stage's router stopped on a pin that a diode left without access, so the route without
-antenna repair was filled and taken through `make signoff` as `signoff-2`
-(`runs/signoff-2.rst`, SIGNOFF FAIL only on five pending rows that had nothing left to
-cover, since removed, and open on antenna, slack, electrical and the die-area goal): setup -2.274 ns at ss, hold met at every corner, the RTL match and
-LVS passing, no DRC marker, open or short, the `clocks` check passing, no signal wire over
-a macro, and 1,998 antenna nets left. The runs that led
-here:
+The setup misses run through long-wire buffers that the global route stage's repair put
+on detoured routes, 527 of them more than 300 um off their net's path. The flow now has a
+timing ECO on extracted parasitics after the detailed route (`flow/eco.tcl`): it removes
+those buffers, puts back two missing port buffers, and repairs slew, load and setup in
+func mode, with 1.0 ns more setup uncertainty at recurrence stage 1. On route-5 it takes
+func setup at ss from -1.984 to -0.043 ns on its own estimate. The block's route after
+that repair did not converge, incrementally or from the guides (10,771 violations after
+eight iterations, against 1,155 for route-5), so no routed database has the repair yet
+(`runs/eco-3.rst`). Incremental detailed routes stall on this block, which also keeps the
+antenna repair and the functional ECO's route from finishing. The runs that led here:
 
 - `route-2` to `route-4` stalled with the light reserve (0.25, 0.2, 0.05 and 0.05), which
   puts 37 to 39 % of the wire on met1, where the shorts are (`runs/route-4.rst`).
@@ -54,6 +51,9 @@ here:
   the routed estimate. The clock nets are now routed alone first and keep their own guides
   into the detailed route, which took setup on the routed estimate from -0.898 to -0.477 ns
   (`runs/grt-14.rst`).
+- `route-5` converged to zero violations in 17 iterations under route-1's heavier reserve
+  (0.45, 0.35, 0.1 and 0.1 on met1 to met4) with the trunk's wide rule off during the
+  global route (`runs/route-5.rst`).
 - `centre-1` and `centre-2` measure the centre's wire by net group and lower it in the
   RTL: the term-post split, then the six-entry port b and the shared load line, which
   save 1,998 and 1,079 cells (`runs/centre-2.rst`).
@@ -65,6 +65,7 @@ here:
 - `eco-2` patches the functional ECO into the routed database of `route-1` as a stand-in
   base: 95 cells added, none moved, its netlist proved equal with the enable held at 0,
   but 889 router violations after its incremental route (`runs/eco-2.rst`).
+- `eco-3` is the timing ECO above.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -109,16 +110,16 @@ against the corrected plan of 345,000 (`size`, with the locked limits of this co
 
 Open: the die area and the plan's 46 % starting utilization, which overflowed global
 route in all three attempts (`runs/outline-3.rst`); setup at ss (-2.274 ns) and the slew
-and load limits on the routed database of `route-5`, whose global route stage repaired
-against a detoured clock and which has had no timing ECO on extracted parasitics;
-antennas (1,998 nets, the antenna stage stopped on DRT-1231); recurrence stage 1's slack
-(0.191 ns against 1.0 ns); the clock tree's insertion at ss (3.43 ns with `clock-3`
-against 3.0 ns) and its skew on the final database; the checks of `signoff-2` that had not
-finished when it was recorded (rebuilt views, levels, faults, record);
-the functional ECO on the routed base of the current RTL and its sign-off (`make
-signoff-eco` has not been run). Each open item is listed in `signoff/pending`, and the review findings with their
-runs in `doc/design_review.rst`. Known weaknesses of the verification are listed in
-`doc/verification.rst`.
+and load limits on the routed database of `route-5`, because the timing ECO's repair has
+no converged route yet (`runs/eco-3.rst`); antennas (1,998 nets), because incremental
+detailed routes stall on this block; recurrence stage 1's slack (0.191 ns against
+1.0 ns); the clock tree's insertion at ss (3.749 ns on route-5's final database and
+3.43 ns with `clock-3`, against 3.0 ns) and its skew (267 ps against 250 ps); the views
+committed for the `rebuilt` check; the functional ECO on the routed base of the current
+RTL, its views and its sign-off (`make signoff-eco` has not been run); release 1.0. Each
+open item is listed in `signoff/pending`, with the project's own checks under keys
+without a colon, and the review findings with their runs in `doc/design_review.rst`.
+Known weaknesses of the verification are listed in `doc/verification.rst`.
 
 ## Use
 
@@ -130,11 +131,11 @@ It runs the model's tests, `signoff run signoff/seatbf.toml --only
 lock,design,bench,mutants,coverage`, the four-state check (`make xprop`), synthesis
 and the fast global placement (`make ci-place`) with the floorplan and scan check on
 it, `signoff run --early` on the placed database, and the check's fault target
-(`make check-floorplan-fault`). It took 1010 s on 2 threads from an empty build folder
-(commit `1d6c293`, beside other runs). `make place` runs the full timing-driven placement with its setup
+(`make check-floorplan-fault`). It took 851 s from an empty build folder
+(commit `74d1188`, beside other runs, with the flow's default of 6 threads). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew, insertion, clock-pin
-slew and port-register arrival by corner and mode, `make grt` the global route with its repair, `make route` the detailed route (and, with
-`SKIP_ECO=0`, the timing ECO on extracted parasitics), `make final` the fill and the GDS, `make views` the
+slew and port-register arrival by corner and mode, `make grt` the global route with its repair, `make route` the detailed route, the timing
+ECO on extracted parasitics (`SKIP_ECO=1` leaves it out) and the antenna stage, `make final` the fill and the GDS, `make views` the
 hand-off views (checked by `make views-sdc-check` and `make pin-check`), and `make signoff` all of it followed by the `signoff` command and the
 project's own checks. `make scan-shift` and `make port-trace-compare` run the project's
 other own checks, `make apb-fault` shows the testbench's APB protocol checks failing on
