@@ -746,8 +746,9 @@ uncertainty at the stage 1 registers, and hold with both free. The nets that the
 changes are estimated from placement, and every other net keeps its extracted
 parasitics. New and resized cells are legalized with the rest locked, the changed nets
 get guides from an incremental global route that reads every net's guides first,
-antenna diodes go in on the routed wire, and the whole block is routed again from the
-guides. An incremental detailed route of the same changes did not converge.
+and the whole block is routed again from the guides (antenna diodes on the routed wire
+first, when ``ECO_ANTENNA_DIODES`` is 1). On ``route-5`` neither an incremental detailed
+route of these changes nor the new route of the whole block converged (run ``eco-3``).
 
 The grid has met1 rails, met4 vertical straps every 54.28 um
 over the logic, and met5 horizontal straps every 27.2 um over the whole block, which
