@@ -17,6 +17,15 @@ repair_timing_helper -setup -repair_tns 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+
+# hold in every mode, with scan_en, test_mode and stage 1's uncertainty freed (see grt.tcl)
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_clock_uncertainty -setup [get_pins u_chol_solve/u_pivot/rec_s1_*/CLK]
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

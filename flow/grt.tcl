@@ -67,3 +67,13 @@ if {[info commands stock_detailed_placement] eq ""} {
     }
   }
 }
+
+# The stage's repair takes setup in the sign-off's func mode. The flow's constraints leave scan_en and
+# test_mode free and time them at the core period, where the worst failing endpoints were clock gates'
+# scan enables, paths that only the shift mode at 40 ns has (run eco-3). Recurrence stage 1 is repaired
+# against 1.0 ns more setup uncertainty, which the specification keeps for the pivot floor. The hook after
+# the stage frees both and repairs hold in every mode.
+if {!$routed} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set_clock_uncertainty -setup 1.4 [get_pins u_chol_solve/u_pivot/rec_s1_*/CLK]
+}
