@@ -311,16 +311,16 @@ the shift mode. Run ``eco-2`` proved the same for a patched layout netlist again
 netlist of a stand-in base (Verification, ECO revision).
 
 The ECO revision is not synthesized or placed again. ``make eco-layout`` adds a few
-gates to the base's routed database (95 cells in run ``eco-2``) and routes only the
-nets whose pins changed. Its sign-off configuration (``signoff/seatbf_eco.toml``) keeps
+gates to the base's routed database (95 cells in run ``eco-2``) and routes the block's
+signal wire again from the base's guides, since an incremental route of the patch did not
+converge (run ``eco-2``). Its sign-off configuration (``signoff/seatbf_eco.toml``) keeps
 the base's ports, pins, pin order, outline, placement, clock tree and met5 power grid,
 with only the two new flops and the fill excepted. ``make eco-count`` limits the cells
 added or resized to 150 and those moved to 400. Both revisions therefore share one
 abstract outline, one pin order and one grid. The GDS, netlists, parasitics, timing
 models and plain SDC are those of each revision's own database, and the SoC takes the
-whole set from one revision. ``make views`` writes the base's views by default.
-``VIEWS_ODB``, ``VIEWS_SDC``, ``VIEWS_GDS`` and ``VIEWS`` can name the ECO revision's
-final database in the flow's ``eco`` variant instead. No views of the ECO revision
+whole set from one revision. ``make views`` writes the base's views and ``make views-eco`` those of the ECO
+revision's final database in the flow's ``eco`` variant. No views of the ECO revision
 have been written yet.
 
 A chip team takes the base revision until the floor has been validated on the ECO
