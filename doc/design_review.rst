@@ -240,10 +240,13 @@ Design review
        of rip-up sent trunk nets round the solver centre (8.5 mm of guide for 965 um),
        which delayed branches by up to 1.8 ns on the routed estimate. The clock nets are
        now routed alone first and keep those guides into the detailed route, which took
-       setup on the routed estimate from -0.898 to -0.477 ns (``grt-14``). No tree has yet
-       been timed on routed parasitics.
+       setup on the routed estimate from -0.898 to -0.477 ns (``grt-14``). On the extracted
+       parasitics of ``route-5`` (tree of ``clock-2``) skew is 341, 177 and 122 ps and
+       insertion 3.775, 2.125 and 1.431 ns at ss, tt and ff, with the port registers
+       within 0.083 ns of the mean arrival (``clock-4``), so skew and insertion at ss stay
+       open.
      - ``clocks`` check; clock report at every corner and mode; runs ``clock-1`` to
-       ``clock-3``
+       ``clock-4``
    * - D4
      - Signal wires of two unfinished lane nets cross ``u_cov_bank0`` and ``u_cov_bank3``
        on met1 to met3 and give 147 DRC markers, 638 LVS faults and 7 shorts.

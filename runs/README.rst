@@ -43,6 +43,7 @@ grt-13       52ee0ac  global route n/a        n/a          n/a        7328     n
 grt-14       3fdc08a  global route -0.898     -607.8       -0.014     234      n/a      n/a
 route-5      3fdc08a  detail route n/a        n/a          n/a        234      0        n/a
 signoff-2    f73eb43  sign-off     -2.274     -1025        0.252 (ff) 234      n/a      n/a
+clock-4      154bb11  clock report n/a        n/a          n/a        n/a      n/a      n/a
 eco-3        3aa06fd  timing ECO   -0.043     -0.1         0.098 (ff) n/a      10771    n/a
 grt-11       44f7b49  global route n/a        n/a          n/a        22790    n/a      n/a
 centre-2     34446f2  global route n/a        n/a          n/a        60751    n/a      n/a

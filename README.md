@@ -72,8 +72,8 @@ antenna repair and the functional ECO's route from finishing. The runs that led 
 | core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | -2.274 ns on the routed database of `route-5` (2,151 endpoints); -15.164 ns on `route-1` | `signoff-2`, `signoff-1` |
 | APB clock, 0.6 ns | 20 ns, setup met | met placed | `grt-4` |
 | hold, 50 ps | met | met at every corner on the routed database of `route-5` (+0.252 ns at ff) | `signoff-2` |
-| clock skew, `clk` | 250 ps | 222 ps at ss, 150 ps at tt, 138 ps at ff on placement parasitics; 1635 ps at ss on the routed `route-1` | `clock-3`, `signoff-1` clock reports |
-| clock insertion, `clk` | 3.0 ns at ss | 3.431 ns at ss, 1.423 ns at ff on placement parasitics | `clock-3` clock report |
+| clock skew, `clk` | 250 ps | 341 ps at ss, 177 ps at tt, 122 ps at ff on the extracted parasitics of `route-5` (tree of `clock-2`); 222 ps at ss with `clock-3` on placement parasitics | `clock-4`, `clock-3` |
+| clock insertion, `clk` | 3.0 ns at ss | 3.775 ns at ss, 1.431 ns at ff on the extracted parasitics of `route-5`; 3.431 ns at ss with `clock-3` on placement parasitics | `clock-4`, `clock-3` |
 | snapshot spacing | 18 cycles | 18 | bench `workload` |
 | gap solve time | 720 cycles or less | 713 | bench `workload` |
 | beam latency | exactly 22 cycles | 22 on every sample | bench `workload` |
@@ -113,8 +113,9 @@ route in all three attempts (`runs/outline-3.rst`); setup at ss (-2.274 ns) and 
 and load limits on the routed database of `route-5`, because the timing ECO's repair has
 no converged route yet (`runs/eco-3.rst`); antennas (1,998 nets), because incremental
 detailed routes stall on this block; recurrence stage 1's slack (0.191 ns against
-1.0 ns); the clock tree's insertion at ss (3.749 ns on route-5's final database and
-3.43 ns with `clock-3`, against 3.0 ns) and its skew (267 ps against 250 ps); the views
+1.0 ns); the clock tree's insertion at ss (3.775 ns on route-5's extracted parasitics and
+3.43 ns with `clock-3` on placement parasitics, against 3.0 ns) and its skew at ss (341 ps
+against 250 ps, `clock-4`); the views
 committed for the `rebuilt` check; the functional ECO on the routed base of the current
 RTL, its views and its sign-off (`make signoff-eco` has not been run); release 1.0. Each
 open item is listed in `signoff/pending`, with the project's own checks under keys
