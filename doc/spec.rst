@@ -735,7 +735,9 @@ heavier reserve 30 % of the wire is on met1 and the detailed route converges (ru
 ``route-5``). The clock nets are routed alone first, and the detailed router gets those
 guides in place of the main route's, because the main route's rounds of rip-up send
 trunk nets round the solver centre (run ``grt-14``). The trunk's wide rule is off during
-the global route and back on for the detailed route.
+the global route and back on for the detailed route. The global route stage's repair
+takes setup in func mode (``scan_en`` and ``test_mode`` at 0), with 1.0 ns more setup
+uncertainty at the stage 1 registers, and hold in every mode.
 
 The detailed route is followed by a timing ECO on parasitics extracted from it. A port
 that lost its buffer gets one back, and buffers that lie more than 300 um off their
