@@ -174,7 +174,7 @@ Design review
        repairs setup in func mode with 1.0 ns more uncertainty at the recurrence's stage 1
        registers: func setup at ss from -1.984 to -0.043 ns on its own estimate. Neither an
        incremental route of its changes (42,105 violations after eight iterations) nor a
-       new route of the whole block from the guides (10,771 after eight, against 1,155 for
+       new route of the whole block from the guides (8,693 after eleven, against 128 for
        route-5) converged, so no routed database has the repair yet (``eco-3``).
      - ``slack`` check; the ECO stage's report; run ``eco-3``
    * - D1

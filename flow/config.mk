@@ -132,10 +132,13 @@ export SKIP_ANTENNA_REPAIR = 1
 export ROUTE_CORES = 12
 # bounds the router's time, and what is left after 25 iterations goes to the ECO stage
 export DETAILED_ROUTE_END_ITERATION = 25
-# the timing ECO on extracted parasitics (flow/eco.tcl) runs between the detailed route and the antenna stage.
-# Signoff-2 found route-5 at -2.274 ns of setup at ss with 1,276 slew and 246 load misses: the global route
-# stage's repair had put long-wire buffers on detoured routes, and its second legalization moved some by up to 705 um
-export SKIP_ECO ?= 0
+# the timing ECO on extracted parasitics (flow/eco.tcl) runs between the detailed route and the antenna stage
+# when SKIP_ECO is 0. Signoff-2 found route-5 at -2.274 ns of setup at ss with 1,276 slew and 246 load misses:
+# the global route stage's repair had put long-wire buffers on detoured routes, and its second legalization
+# moved some by up to 705 um. The ECO's repair met func setup on its own estimate, but the block's route after
+# it stalled at 8,693 violations (run eco-3), so the stage is off and the global route stage repairs in func
+# mode instead
+export SKIP_ECO ?= 1
 # the setup margin covers the gap between the placement estimate of the repaired nets and their routed wire;
 # the iteration bound keeps the repair to about half an hour, since on route-5's final database the worst
 # slack stopped moving after about 700 iterations while the total still fell

@@ -44,7 +44,7 @@ grt-14       3fdc08a  global route -0.898     -607.8       -0.014     234      n
 route-5      3fdc08a  detail route n/a        n/a          n/a        234      0        n/a
 signoff-2    f73eb43  sign-off     -2.274     -1025        0.252 (ff) 234      n/a      n/a
 clock-4      154bb11  clock report n/a        n/a          n/a        n/a      n/a      n/a
-eco-3        3aa06fd  timing ECO   -0.043     -0.1         0.098 (ff) n/a      10771    n/a
+eco-3        3aa06fd  timing ECO   -0.043     -0.1         0.098 (ff) n/a      8693     n/a
 grt-11       44f7b49  global route n/a        n/a          n/a        22790    n/a      n/a
 centre-2     34446f2  global route n/a        n/a          n/a        60751    n/a      n/a
 clock-3      42807f7  clock tree   0.004      0.0          0.150      n/a      n/a      n/a
@@ -152,5 +152,5 @@ repair, recorded before its DRC and several other checks had finished; its hold 
 worst at ff and met (``signoff-2.rst``).
 ``eco-3`` is the timing ECO on route-5's extracted parasitics; its slack is the repair's
 own, in func mode, with the changed nets estimated from placement, and its DRC figure is
-the router's violations after the eighth iteration of the block's new route, which did
+the router's violations after the tenth iteration of the block's new route, which did
 not converge (``eco-3.rst``).

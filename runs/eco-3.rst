@@ -89,22 +89,31 @@ Route
 Without the diodes, the block's route from the guides after the repair gives these
 violations by iteration, against route-5's own route from the guides of ``grt-14``::
 
-   iteration   0        1       2       3       4       5       6       7       8
-   eco-3       154,851  92,419  86,249  34,752  18,765  14,618  12,764  11,634  10,771
-   route-5     144,798  79,893  72,416  23,812   8,108   3,468   1,749   1,155     712
+   iteration   0        1       2       3       4       5       6       7       8       9      10
+   eco-3       154,851  92,419  86,249  34,752  18,765  14,618  12,764  11,634  10,771  9,820  8,693
+   route-5     144,798  79,893  72,416  23,812   8,108   3,468   1,749   1,155     712    465    128
 
-After eight iterations 3,220 of the shorts are on met1, 2,698 on met2, 2,345 on met3 and
-591 on met4, with 1,900 spacing violations. The wire is 10.01 m, against 10.63 m on
-route-5, because the removed buffers' detours are gone. The router loses about 8 % of its
-violations an iteration from the sixth on, so it will not reach zero within the 25
-iterations that the flow allows. With the diodes it was no better (14,247 after the
-seventh iteration).
+After the tenth iteration 1,967 shorts are on met1, 2,278 on met2, 2,330 on met3 and
+488 on met4, with 1,618 spacing violations, 1,396 of them on met3 and met4, where
+route-5's last violations were nearly all on met1. The wire is 10.01 m, against 10.63 m
+on route-5, because the removed buffers' detours are gone. The router lost about 8 % of
+its violations an iteration from the sixth on, and the tenth iteration took 17 minutes,
+so the route was stopped in its eleventh (8,321 violations at 90 %): it would not have
+reached zero within the 25 iterations that the flow allows. With the diodes it was no
+better (14,247 after the seventh iteration).
+
+The detours that cost setup are the global router's way round the solver centre's
+congestion. With the detoured buffers removed, the new long nets are routed in the
+congested band, and the violations rise on met3 and met4, the layers that carry long
+wire.
 
 The changed nets' guides come from an incremental global route over every other net's
-guides, which prints no overflow figure, and the 398 new buffers were legalized among
-locked cells, so where the new demand lands is not known yet. A full global route of the
-repaired netlist, with the stage's repair moved ahead of the first detailed route, is
-the next step: route-5 converged from a full global route with 234 tracks of overflow.
+guides, which prints no overflow figure, so where the new demand lands was not measured.
+The violations were not located either, since the router writes its report only at its
+end. The next step is to repair ahead of the first detailed route: the global route
+stage now takes setup in func mode with the stage 1 margin (commit 154bb11), so that the
+repair sees the detours while the global router can still balance them, and route-5
+converged from a full global route with 234 tracks of overflow.
 
 Not run: the antenna stage, fill and the final report on a converged route; sign-off on
 the ECO's database beyond the checks listed below.

@@ -37,8 +37,8 @@ timing ECO on extracted parasitics after the detailed route (`flow/eco.tcl`): it
 those buffers, puts back two missing port buffers, and repairs slew, load and setup in
 func mode, with 1.0 ns more setup uncertainty at recurrence stage 1. On route-5 it takes
 func setup at ss from -1.984 to -0.043 ns on its own estimate. The block's route after
-that repair did not converge, incrementally or from the guides (10,771 violations after
-eight iterations, against 1,155 for route-5), so no routed database has the repair yet
+that repair did not converge, incrementally or from the guides (8,693 violations after
+eleven iterations, against 128 for route-5), so no routed database has the repair yet
 (`runs/eco-3.rst`). Incremental detailed routes stall on this block, which also keeps the
 antenna repair and the functional ECO's route from finishing. The runs that led here:
 
@@ -136,7 +136,7 @@ it, `signoff run --early` on the placed database, and the check's fault target
 (commit `74d1188`, beside other runs, with the flow's default of 6 threads). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew, insertion, clock-pin
 slew and port-register arrival by corner and mode, `make grt` the global route with its repair, `make route` the detailed route, the timing
-ECO on extracted parasitics (`SKIP_ECO=1` leaves it out) and the antenna stage, `make final` the fill and the GDS, `make views` the
+ECO on extracted parasitics (with `SKIP_ECO=0`; its route does not converge yet) and the antenna stage, `make final` the fill and the GDS, `make views` the
 hand-off views (checked by `make views-sdc-check` and `make pin-check`), and `make signoff` all of it followed by the `signoff` command and the
 project's own checks. `make scan-shift` and `make port-trace-compare` run the project's
 other own checks, `make apb-fault` shows the testbench's APB protocol checks failing on
