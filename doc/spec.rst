@@ -739,7 +739,8 @@ the global route and back on for the detailed route. The global route stage's re
 takes setup in func mode (``scan_en`` and ``test_mode`` at 0), with 1.0 ns more setup
 uncertainty at the stage 1 registers, and hold in every mode.
 
-The detailed route is followed by a timing ECO on parasitics extracted from it. A port
+The detailed route can be followed by a timing ECO on parasitics extracted from it
+(``SKIP_ECO=0``), which is off until its route converges. A port
 that lost its buffer gets one back, and buffers that lie more than 300 um off their
 net's path are removed, because the global route stage's repair had put long-wire buffers
 on detoured routes (527 on ``route-5``, up to 2.8 mm off). Slew and load are then
