@@ -32,15 +32,20 @@ drop pass, with no signal wire over a macro. Stages up to the detailed route of 
 database were made by earlier commits' flow, as its record says.
 
 The setup misses run through long-wire buffers that the global route stage's repair put
-on detoured routes, 527 of them more than 300 um off their net's path. The flow now has a
-timing ECO on extracted parasitics after the detailed route (`flow/eco.tcl`): it removes
+on detoured routes, 527 of them more than 300 um off their net's path. The flow has a
+timing ECO on extracted parasitics after the detailed route (`flow/eco.tcl`, off unless
+`SKIP_ECO=0`): it removes
 those buffers, puts back two missing port buffers, and repairs slew, load and setup in
 func mode, with 1.0 ns more setup uncertainty at recurrence stage 1. On route-5 it takes
 func setup at ss from -1.984 to -0.043 ns on its own estimate. The block's route after
 that repair did not converge, incrementally or from the guides (8,693 violations after
 eleven iterations, against 128 for route-5), so no routed database has the repair yet
-(`runs/eco-3.rst`). Incremental detailed routes stall on this block, which also keeps the
-antenna repair and the functional ECO's route from finishing. The runs that led here:
+(`runs/eco-3.rst`). The detours are the global router's way round the solver centre's
+congestion, and without them the new long nets stall the router on met3 and met4.
+Incremental detailed routes stall on this block too, which also keeps the antenna repair
+and the functional ECO's route from finishing. The global route stage's own repair now
+takes setup in func mode with the same stage 1 margin, ahead of the first detailed
+route; that flow has not been routed yet. The runs that led here:
 
 - `route-2` to `route-4` stalled with the light reserve (0.25, 0.2, 0.05 and 0.05), which
   puts 37 to 39 % of the wire on met1, where the shorts are (`runs/route-4.rst`).
