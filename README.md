@@ -7,10 +7,10 @@ vectors in the transceiver's ramp-reset gap, beamforms every snapshot, and turns
 slow-time beam signal into a six-zone map of adults and infants. It is one flat hard
 block in sky130hd at 80 MHz with ten SRAM macros.
 
-![placed layout](runs/place_layout.png)
+![routed layout](runs/route-5.png)
 
-The picture is the timing-driven placement of run `grt-4` on the 25 % core (macros
-grey, standard cells blue, soft blockages hatched, pins red).
+The picture is the detailed route of run `route-5`, the database of the last sign-off run
+`signoff-2` (macros pink, signal wire over the standard-cell area).
 
 ## Status
 
