@@ -45,6 +45,7 @@ route-5      3fdc08a  detail route n/a        n/a          n/a        234      0
 signoff-2    f73eb43  sign-off     -2.274     -1025        0.252 (ff) 234      n/a      n/a
 clock-4      154bb11  clock report n/a        n/a          n/a        n/a      n/a      n/a
 eco-3        3aa06fd  timing ECO   -0.043     -0.1         0.098 (ff) n/a      8693     n/a
+grt-15       d9cd774  global route -2.570     -2819.1      n/a        106      n/a      n/a
 grt-11       44f7b49  global route n/a        n/a          n/a        22790    n/a      n/a
 centre-2     34446f2  global route n/a        n/a          n/a        60751    n/a      n/a
 clock-3      42807f7  clock tree   0.004      0.0          0.150      n/a      n/a      n/a

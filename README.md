@@ -45,7 +45,9 @@ congestion, and without them the new long nets stall the router on met3 and met4
 Incremental detailed routes stall on this block too, which also keeps the antenna repair
 and the functional ECO's route from finishing. The global route stage's own repair now
 takes setup in func mode with the same stage 1 margin, ahead of the first detailed
-route; that flow has not been routed yet. The runs that led here:
+route. On a new global route of the head flow it ends at -2.570 ns on the routed
+estimate, on the same endpoint from its first iteration (`runs/grt-15.rst`), so that
+alone does not close setup either; it has not been routed in detail. The runs that led here:
 
 - `route-2` to `route-4` stalled with the light reserve (0.25, 0.2, 0.05 and 0.05), which
   puts 37 to 39 % of the wire on met1, where the shorts are (`runs/route-4.rst`).
@@ -70,7 +72,7 @@ route; that flow has not been routed yet. The runs that led here:
 - `eco-2` patches the functional ECO into the routed database of `route-1` as a stand-in
   base: 95 cells added, none moved, its netlist proved equal with the enable held at 0,
   but 889 router violations after its incremental route (`runs/eco-2.rst`).
-- `eco-3` is the timing ECO above.
+- `eco-3` is the timing ECO above, and `grt-15` the global route stage's repair in func mode.
 
 | target | specification | measured | run |
 |---|---|---|---|
