@@ -328,9 +328,12 @@ Design review
        negative pivot of a column entry, the first solve is abandoned, ``STATUS.PIVOT``
        is set and ``SOLVE_COUNT`` counts one abandoned solve too many.
      - medium
-     - An asynchronous reset on ``rec_s5_valid``, or its clear at ``slot_start``. This is
-       a change to the frozen RTL that needs the flow again, and it is not made yet. The
-       project's bench builds with ``--x-initial 0`` and never starts from random state.
+     - ``rec_s5_valid`` is reset by ``rst_n`` (written into the specification); the
+       pivot, zero count and tag stay without reset, since stage 1 reads them only with
+       the flag set. The ECO patch carries the same change. Every port stays cycle-exact
+       against the frozen traces (``make port-trace-compare``, 12 runs). The project's
+       bench builds with ``--x-initial 0`` and never starts from random state, so only
+       gate simulation from random state exercises the fix.
      - ``gatesim`` of the sign-off command, seed 3 (listed in ``signoff/pending`` for
        ``seatbf_eco``; the base passed the same seed in ``signoff-2`` with other random
        values)

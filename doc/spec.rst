@@ -252,14 +252,21 @@ slot's last cycle ``STATUS.PIVOT`` is set and the pointer advances, and the next
 still starts in its fixed slot. A snapshot before that cycle counts the solve as
 aborted instead.
 
+The recurrence's stage 5 valid flag, ``rec_s5_valid``, is reset by ``rst_n``. Its
+registers sit on the solver's gated clock, which stays stopped from reset until the
+first solve, so a valid flag left from power-up would reach stage 1 as a negative pivot
+of that solve and abandon it (design review, G1). The stage's pivot, zero count and tag
+are data and have no reset: stage 1 reads them only with the flag set.
+
 Pivot floor (ECO revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO revision floors small pivots, so that a near-singular bin still gets weights
 instead of keeping its old ones. Its RTL is ``rtl/`` with ``eco/pivot_floor.patch``
 applied, which ``make eco-rtl`` writes to ``build/eco/rtl``, and ``eco/design.json``
-names that RTL and the testbench runs of the revision. ``rtl/`` itself is the frozen
-revision and does not change.
+names that RTL and the testbench runs of the revision. ``rtl/`` itself is the base
+revision: the frozen RTL with the changes that the design review gives a reason for (D1,
+D7 and G1), each leaving every port cycle-exact against the frozen traces.
 
 The floor is ``F = 2^7``, which is 2^-12 of the Q3.17 full scale of 2^19. When ``CTRL.PIVOT_FLOOR_EN``
 is set in the first cycle of a solve slot, the cycle in which ``CTRL.SOLVE_EN`` is

@@ -53,7 +53,7 @@ diff -ru a/rtl/chol_solve.sv b/rtl/chol_solve.sv
          sol_busy <= 1'b1;
        end
  
-@@ -622,7 +626,7 @@
+@@ -631,7 +635,7 @@
    pivot_unit u_pivot (
      .clk(gclk),
      .rst_n(rst_n),

@@ -93,6 +93,9 @@ export GLOBAL_PLACEMENT_ARGS = -bin_grid_count $(PLACE_BIN_GRID)
 # the placement improver ignores the conb_1 padding and left one violation in place-3, so it is off
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+# 1 moves each buffer that a legalization would leave across a macro from its wire to the macro's edge on
+# that wire's way round, before the legalization (flow/macro_side.tcl)
+export MACRO_SIDE_MOVE ?= 1
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -113,6 +116,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt.tcl
 # route-4); with 0.45, 0.35, 0.1 and 0.1 route-1 put 30 % there and converged, from 1,419 tracks of overflow
 # that the detailed router took on the real tracks
 export GRT_LAYER_ADJUSTMENTS ?= 0.45 0.35 0.1 0.1
+# share of the tracks in each slot between neighbouring macros kept from the global route (see grt.tcl)
+export GRT_SLOT_ADJUSTMENT ?= 0.5
 # 1 takes the trunk's wide rule off its nets for the global route and puts it back before the detailed
 # route: with the rule on, each leftover overflow made the global router drop it from one net and start
 # its rounds again, 17 minutes each (GRT-0273, grt-10)

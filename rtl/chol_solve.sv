@@ -599,8 +599,17 @@ module chol_solve (
     end
   end
 
+  // stage 5's valid has a reset: the gated clock stays stopped until the first solve, and a valid
+  // left from power-up would reach stage 1 as a pivot of that solve and abandon it
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_s5_valid <= 1'b0;
+    end else begin
+      rec_s5_valid <= s5_valid;
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    rec_s5_valid <= s5_valid;
     rec_s5_pivot <= s5_pivot;
     rec_s5_zeros <= s5_zeros;
     rec_s5_tag <= s5_tag;
