@@ -346,6 +346,9 @@ stage 1                          ``and2b`` in front of the D pin of a flop      
                                  ``write_ctrl``
 ``floor_en_copy``                flop of ``bin``'s type and reset, ``mux2`` of  2
                                  ``CTRL.PIVOT_FLOOR_EN`` on ``slot_start``
+enable repeaters                 one ``buf_4`` every 400 um on the enable's     3 on the
+                                 way to the ``floor_en_copy`` mux, set beside   base of
+                                 any macro in its way                           signoff-3
 read back                        two ``nor4`` and an ``and4b`` decode address   4
                                  ``0x001`` from ``req_addr``, and an ``a21o``
                                  adds the enable to the D input of

@@ -395,6 +395,47 @@ if {[llength $unplaced]} {
   utl::error FLW 975 "[llength $unplaced] new cells connect to nothing placed: [lmap inst $unplaced {$inst getName}]"
 }
 
+# The enable's copy sits in the solver, 1.3 mm from the register block on route-5, where the enable's flop
+# drove 468.8 fF with 6 ns of slew at ss (eco-4). The copy's input is fed through a buf_4 every 400 um
+# along the way, each set down beside a macro that it would land on.
+proc repeat_load {net load spacing_um} {
+  set dbu [$::block getDbUnitsPerMicron]
+  lassign [[[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst] getLocation] x0 y0
+  lassign [[$load getInst] getLocation] x1 y1
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / ($spacing_um * $dbu))}]
+  if {$count == 0} {
+    return 0
+  }
+  set macros [lmap inst [$::block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+  set margin [expr {15 * $dbu}]
+  set input $net
+  set name [$net getName]
+  for {set index 1} {$index <= $count} {incr index} {
+    set output [add_net ${name}_rep$index]
+    set buffer [add_cell buf_4 ${name}_rep$index [list A $input X $output]]
+    set x [expr {$x0 + ($x1 - $x0) * $index / ($count + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / ($count + 1)}]
+    foreach box $macros {
+      if {$x < [$box xMin] - $margin || $x > [$box xMax] + $margin || $y < [$box yMin] - $margin || $y > [$box yMax] + $margin} continue
+      set options [list [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]] \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y]]
+      lassign [lindex [lsort -integer -index 0 $options] 0] distance x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  reconnect $load $input
+  return $count
+}
+set copy_input [lindex [lmap iterm [$floor_en getITerms] {expr {[string match $solver/* [[$iterm getInst] getName]] ? $iterm : [continue]}}] 0]
+if {$copy_input eq ""} {
+  utl::error FLW 984 "no load of [$floor_en getName] in $solver"
+}
+say "[repeat_load $floor_en $copy_input 400] repeaters on [$floor_en getName] to [[$copy_input getInst] getName]"
+
 # scan load after a flop, through repeaters: the next flop's scan input, a lockup latch or a scan output
 proc scan_successor {net} {
   foreach bterm [$net getBTerms] {
