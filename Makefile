@@ -253,7 +253,8 @@ VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_MODES = func shift
 VIEW_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v $(DESIGN_NAME)_pg.v \
   $(foreach corner,$(VIEWS_CORNERS),$(DESIGN_NAME)_$(corner).lib $(DESIGN_NAME)_$(corner).spef) \
-  seatbf.sdc seatbf_shift.sdc seatbf_common.sdc $(foreach mode,$(VIEWS_MODES),$(DESIGN_NAME)_$(mode)_plain.sdc)
+  seatbf.sdc seatbf_shift.sdc seatbf_common.sdc $(PLAIN_SDC)
+PLAIN_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(DESIGN_NAME)_$(mode)_$(corner)_plain.sdc))
 VIEWS_RUN = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_SDC) VIEWS_DIR=$(VIEWS) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) $(OPENROAD) flow/views.tcl
 # the views are written again only when the database or their scripts change
@@ -263,10 +264,11 @@ $(VIEWS)/views.done: $(VIEWS_GDS) $(VIEWS_ODB) $(VIEWS_SDC) $(ADDITIONAL_LIBS) f
   constraints/seatbf.sdc constraints/seatbf_shift.sdc constraints/seatbf_common.sdc
 	rm -f $@
 	mkdir -p $(VIEWS)
-	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	rm -f $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEWS)/$(DESIGN_NAME)_*_plain.sdc
 	$(VIEWS_RUN)
 	for corner in $(VIEWS_CORNERS); do VIEWS_CORNER=$$corner $(VIEWS_RUN) || exit 1; done
-	for mode in $(VIEWS_MODES); do VIEWS_MODE=$$mode VIEWS_SDC_CORNERS='$(VIEWS_CORNERS)' $(VIEWS_RUN) || exit 1; done
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEWS_RUN) || exit 1; done; done
 	cp $(VIEWS_GDS) $(VIEWS)/$(DESIGN_NAME).gds
 	cp constraints/seatbf.sdc constraints/seatbf_shift.sdc constraints/seatbf_common.sdc $(VIEWS)/
 	@for view in $(VIEW_FILES); do test -s $(VIEWS)/$$view || { echo "views: $$view is missing or empty"; exit 1; }; done
@@ -279,22 +281,24 @@ SDC_CHECK_VIEWS ?= $(VIEWS)
 SDC_CHECK_RUN = SDC_CHECK_ODB=$(SDC_CHECK_ODB) OPENROAD='$(OPENROAD)' tclsh scripts/views_sdc_check.tcl
 .PHONY: views-sdc-check views-sdc-check-fault
 views-sdc-check:
-	SDC_CHECK_VIEWS=$(SDC_CHECK_VIEWS) SDC_CHECK_LOG_DIR=$(FLOW_BUILD)/views_sdc_check $(SDC_CHECK_RUN)
+	SDC_CHECK_VIEWS=$(SDC_CHECK_VIEWS) SDC_CHECK_LOG_DIR=$(FLOW_BUILD)/views_sdc_check SDC_CHECK_CORNERS='$(VIEWS_CORNERS)' \
+	  SDC_CHECK_MODES='$(VIEWS_MODES)' $(SDC_CHECK_RUN)
 
 # the same check must fail at ss in func mode on a plain copy with the input delay of snap_data[0] 0.1 ns later
 # and a tcl variable added
 SDC_FAULT = $(FLOW_BUILD)/fault/views_sdc
+SDC_FAULT_PLAIN = $(DESIGN_NAME)_func_ss_100C_1v60_plain.sdc
 views-sdc-check-fault:
 	rm -rf $(SDC_FAULT)
 	mkdir -p $(SDC_FAULT)
 	ln -s $(abspath $(SDC_CHECK_VIEWS))/$(DESIGN_NAME)_ss_100C_1v60.spef $(SDC_FAULT)/
 	sed '/^set_input_delay 5.0000 .* -max .*\[get_ports {snap_data\[0\]}\]$$/s/5.0000/5.1000/' \
-	  $(SDC_CHECK_VIEWS)/$(DESIGN_NAME)_func_plain.sdc > $(SDC_FAULT)/$(DESIGN_NAME)_func_plain.sdc
-	echo "set budget 5.0" >> $(SDC_FAULT)/$(DESIGN_NAME)_func_plain.sdc
-	! diff -q $(SDC_CHECK_VIEWS)/$(DESIGN_NAME)_func_plain.sdc $(SDC_FAULT)/$(DESIGN_NAME)_func_plain.sdc > /dev/null
+	  $(SDC_CHECK_VIEWS)/$(SDC_FAULT_PLAIN) > $(SDC_FAULT)/$(SDC_FAULT_PLAIN)
+	echo "set budget 5.0" >> $(SDC_FAULT)/$(SDC_FAULT_PLAIN)
+	! diff -q $(SDC_CHECK_VIEWS)/$(SDC_FAULT_PLAIN) $(SDC_FAULT)/$(SDC_FAULT_PLAIN) > /dev/null
 	! SDC_CHECK_VIEWS=$(SDC_FAULT) SDC_CHECK_LOG_DIR=$(SDC_FAULT)/logs SDC_CHECK_CORNERS=ss_100C_1v60 SDC_CHECK_MODES=func \
 	  $(SDC_CHECK_RUN) > $(SDC_FAULT)/check.log 2>&1
-	grep "^FAIL plain func .* 1 not plain SDC {set budget 5.0}" $(SDC_FAULT)/check.log
+	grep "^FAIL plain ss_100C_1v60 func .* 1 not plain SDC {set budget 5.0}" $(SDC_FAULT)/check.log
 	grep "^FAIL ports ss_100C_1v60 func .*snap_data\[0\] setup" $(SDC_FAULT)/check.log
 	@echo "views-sdc-check-fault: the variable and the changed input delay were caught"
 
@@ -320,12 +324,14 @@ signoff: $(RESULTS)/6_final.gds
 	scripts/signoff.sh
 
 # the small views into the repository (LEF, Liberty, plain SDC), with the checksums of the large ones
+# plain SDC of other names are removed first, because the rebuilt check fails on a committed file that was not built
 VIEWS_COMMIT ?= views/base
 .PHONY: views-commit
 views-commit: $(VIEWS)/views.done
 	mkdir -p $(VIEWS_COMMIT)
+	rm -f $(VIEWS_COMMIT)/$(DESIGN_NAME)_*_plain.sdc
 	cp $(VIEWS)/$(DESIGN_NAME).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) \
-	  $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode)_plain.sdc) $(VIEWS_COMMIT)/
+	  $(addprefix $(VIEWS)/,$(PLAIN_SDC)) $(VIEWS_COMMIT)/
 	cd $(VIEWS) && sha256sum $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME)_pg.v \
 	  $(foreach corner,$(VIEWS_CORNERS),$(DESIGN_NAME)_$(corner).spef) > $(CURDIR)/$(VIEWS_COMMIT)/checksums.sha256
 

@@ -9,32 +9,30 @@ if {[info exists ::env(VIEWS_MODE)] && $::env(VIEWS_MODE) ne ""} {
   if {![dict exists $modes $mode]} {
     error "views: no constraints for mode $mode"
   }
+  if {![info exists ::env(VIEWS_CORNER)] || $::env(VIEWS_CORNER) eq ""} {
+    error "views: the plain constraints of mode $mode are written for one corner, and none is named"
+  }
+  set corner $::env(VIEWS_CORNER)
 
-  # every corner, with its own parasitics
-  # a port budget names one reference register for all corners, so it is chosen with every corner loaded,
-  # where the sign-off procedures take the register that stays closest to the mean clock arrival at all of them
-  set corners $::env(VIEWS_SDC_CORNERS)
-  define_corners {*}$corners
-  foreach corner $corners {
-    read_liberty -corner $corner $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-    foreach lib $::env(ADDITIONAL_LIBS) {
-      read_liberty -corner $corner $lib
-    }
+  # one corner only
+  # the sign-off procedures pick the reference register nearest the mean clock arrival of the corners loaded,
+  # and the sign-off command times each corner in a session of its own, so each corner gets its own file
+  read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    read_liberty $lib
   }
   read_db $odb
-  foreach corner $corners {
-    set spef $views/${design}_$corner.spef
-    if {![file exists $spef]} {
-      error "views: $spef is missing, so the $corner session must come first"
-    }
-    read_spef -corner $corner $spef
+  set spef $views/${design}_$corner.spef
+  if {![file exists $spef]} {
+    error "views: $spef is missing, so the $corner session must come first"
   }
+  read_spef $spef
 
   # plain constraints
   # the parasitics come ahead of the constraints because the reference registers are chosen on the extracted tree
   set ::clock_tree_built 1
   read_sdc [dict get $modes $mode]
-  write_sdc -no_timestamp $views/${design}_${mode}_plain.sdc
+  write_sdc -no_timestamp $views/${design}_${mode}_${corner}_plain.sdc
 } elseif {![info exists ::env(VIEWS_CORNER)] || $::env(VIEWS_CORNER) eq ""} {
   read_db $odb
 

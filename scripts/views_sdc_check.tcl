@@ -57,6 +57,10 @@ set plain_commands {
   set_max_transition set_max_capacitance set_max_fanout set_units group_path
 }
 
+proc plain_file {mode corner} {
+  return [file join $::env(SDC_CHECK_VIEWS) seatbf_${mode}_${corner}_plain.sdc]
+}
+
 proc plain_lines {file} {
   set channel [open $file]
   set text [string map [list "\\\n" " "] [read $channel]]
@@ -89,11 +93,11 @@ if {![info exists ::env(SDC_CHECK_CORNER)]} {
   }
   set views $::env(SDC_CHECK_VIEWS)
   set required [list $::env(SDC_CHECK_ODB)]
-  foreach mode $modes {
-    lappend required [file join $views seatbf_${mode}_plain.sdc]
-  }
   foreach corner $corners {
     lappend required [file join $views seatbf_$corner.spef]
+    foreach mode $modes {
+      lappend required [plain_file $mode $corner]
+    }
   }
   foreach file $required {
     if {![file exists $file]} {
@@ -102,11 +106,13 @@ if {![info exists ::env(SDC_CHECK_CORNER)]} {
     }
   }
 
-  foreach mode $modes {
-    set plain [file join $views seatbf_${mode}_plain.sdc]
-    lassign [plain_lines $plain] commands refused
-    check "plain $mode" [expr {$commands > 0 && [llength $refused] == 0}] \
-      "$commands commands in $plain, [llength $refused] not plain SDC [lrange $refused 0 1]"
+  foreach corner $corners {
+    foreach mode $modes {
+      set plain [plain_file $mode $corner]
+      lassign [plain_lines $plain] commands refused
+      check "plain $corner $mode" [expr {$commands > 0 && [llength $refused] == 0}] \
+        "$commands commands in $plain, [llength $refused] not plain SDC [lrange $refused 0 1]"
+    }
   }
 
   file mkdir $::env(SDC_CHECK_LOG_DIR)
@@ -114,7 +120,7 @@ if {![info exists ::env(SDC_CHECK_CORNER)]} {
   foreach corner $corners {
     foreach mode $modes {
       set sessions [list signoff [expr {$mode eq "func" ? "constraints/seatbf.sdc" : "constraints/seatbf_shift.sdc"}] \
-        plain [file join $views seatbf_${mode}_plain.sdc]]
+        plain [plain_file $mode $corner]]
       set ok 1
       foreach {role sdc} $sessions {
         set log [file join $::env(SDC_CHECK_LOG_DIR) $corner.$mode.$role.log]
