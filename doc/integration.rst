@@ -245,8 +245,9 @@ another), and fails if any of them is missing or empty. None of them is committe
    * - ``seatbf_ss_100C_1v60.spef``, ``seatbf_tt_025C_1v80.spef``,
        ``seatbf_ff_n40C_1v95.spef``
      - parasitics extracted with the kit's max, nominal and min rules
-   * - ``seatbf_func_plain.sdc``, ``seatbf_shift_plain.sdc``
-     - plain SDC of the functional and shift modes
+   * - ``seatbf_func_CORNER_plain.sdc``, ``seatbf_shift_CORNER_plain.sdc``
+     - plain SDC of the functional and shift modes at each corner, where ``CORNER`` is
+       ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``
    * - ``seatbf.sdc``, ``seatbf_shift.sdc``, ``seatbf_common.sdc``
      - sign-off constraints, for reference
 
@@ -263,17 +264,21 @@ any output port can be reached from an SRAM, whose 10 % derate a model would mis
 The sign-off constraints source procedures of the sign-off command, which place every
 clocked budget at the register nearest the mean clock arrival. In the plain SDC those
 procedures are resolved. Each budget names that register's clock pin, and every figure
-is a number. It is written for each mode with all three corners and their parasitics
-loaded, so that one reference register serves every corner. The plain SDC is therefore
-valid only with the netlist and parasitics that it was written with, and it is written
-again with the other views whenever the layout changes.
+is a number. The procedures take the register nearest the mean of the corners that are
+loaded, and the sign-off command times each corner in a session of its own, so the
+register can differ from corner to corner. The plain SDC is therefore written for each
+mode and corner in a session with only that corner and its parasitics loaded, and an SoC
+timer reads the file of the corner that it times. Each file is valid only with the
+netlist and parasitics that it was written with, and it is written again with the other
+views whenever the layout changes.
 
-``make views-sdc-check`` times the final database with each plain SDC and with the
-sign-off SDC of its mode, at each corner on the views' parasitics. It fails if the worst
-setup or hold slack of a clock or through a port differs by more than 5 ps, or if a line
-of the plain SDC is not an SDC command with plain values. ``make views-sdc-check-fault``
-moves the input delay of ``snap_data[0]`` by 0.1 ns and adds a variable in a copy of the
-plain SDC, and expects the check to fail on both.
+``make views-sdc-check`` times the final database at each corner on the views'
+parasitics, once with each mode's plain SDC of that corner and once with the sign-off
+SDC of the mode. It fails if the worst setup or hold slack of a clock or through a port
+differs by more than 5 ps, or if a line of a plain SDC is not an SDC command with plain
+values. ``make views-sdc-check-fault`` moves the input delay of ``snap_data[0]`` by
+0.1 ns and adds a variable in a copy of the functional plain SDC at ss, and expects the
+check to fail on both.
 
 Revisions
 ---------
@@ -367,8 +372,11 @@ have a row in ``signoff/pending``. The open items are:
 * one net's 20 shorts against the corner of ``u_wgt_bank_a`` (run ``signoff-3``),
 * the setup slack kept for the pivot floor in recurrence stage 1,
 * the clock tree's insertion at ss and its skew on the final database,
-* the plain SDC of the views, whose port slacks lie 1 to 10 ps from the sign-off SDC's on
-  263 ports (run ``signoff-3``, against a 5 ps bar),
+* the committed plain SDC of run ``signoff-3``, written with all three corners loaded,
+  whose port slacks lie 1 to 10 ps from the sign-off SDC's on 263 ports (against a 5 ps
+  bar). The plain SDC of each corner, written from the same database and parasitics,
+  gave every port the sign-off SDC's slack to 0.1 ps, but is not committed yet, and
+  a whole ``make views`` has not been run with it,
 * the ECO revision on a routed base of the current RTL, and its sign-off (``make
   signoff-eco`` has not been run).
 
