@@ -134,7 +134,8 @@ route in all three attempts (`runs/outline-3.rst`); setup at ss (-4.043 ns), sle
 of one net at the corner of `u_wgt_bank_a` (routing, LVS and `make macro-cross`);
 recurrence stage 1 (-0.154 ns against 1.0 ns); the clock tree's skew and insertion at ss
 (314 ps and 3.573 ns); the plain SDC of the views, 1 to 10 ps away from the sign-off SDC
-on 263 ports; the functional ECO on the head
+on 263 ports in signoff-3 (now written for each corner, which agrees on that run's views,
+but no whole sign-off run has built them yet); the functional ECO on the head
 base (`eco-4` ran on route-5, where its route on the base's wires left clock trunk nets
 open and gate simulation found G1), its views and its sign-off; release 1.0, which the
 release bars refuse on the six open sign-off items (`runs/release-1.rst`, SIGNOFF FAIL). The review
