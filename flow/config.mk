@@ -116,8 +116,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/grt.tcl
 # route-4); with 0.45, 0.35, 0.1 and 0.1 route-1 put 30 % there and converged, from 1,419 tracks of overflow
 # that the detailed router took on the real tracks
 export GRT_LAYER_ADJUSTMENTS ?= 0.45 0.35 0.1 0.1
-# share of the tracks in each slot between neighbouring macros kept from the global route (see grt.tcl)
-export GRT_SLOT_ADJUSTMENT ?= 0.5
+# no region adjustment over the slots between macros: with set_global_routing_region_adjustment at 0.5 on
+# met1 to met4 in the six slots, the router's derated resources came out at 6 to 42 times the layers' own
+# (met3 -4056.60 % reduction) and it routed 3,034 gcell edges of zero capacity over u_wgt_bank_a (grt-17)
 # 1 takes the trunk's wide rule off its nets for the global route and puts it back before the detailed
 # route: with the rule on, each leftover overflow made the global router drop it from one net and start
 # its rounds again, 17 minutes each (GRT-0273, grt-10)

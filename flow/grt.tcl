@@ -6,41 +6,6 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# the slots between neighbouring macros hold both macros' side pins and the routes into them. In signoff-3
-# the global route sent u_scale/net33989 through the 30 um slot between the weight banks, and the detailed
-# router took it round the east end of u_wgt_bank_b instead (1,622 um of guide, 4,628 um routed), on the
-# worst setup path. GRT_SLOT_ADJUSTMENT takes that share of each slot's tracks on met1 to met4 off the
-# global route, so that it sends fewer nets through and sees the way round.
-if {$::env(GRT_SLOT_ADJUSTMENT) > 0 && ![grt::have_routes]} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-    }
-  }
-  set slots 0
-  foreach a $boxes {
-    lassign $a ax0 ay0 ax1 ay1
-    foreach b $boxes {
-      lassign $b bx0 by0 bx1 by1
-      set gap [expr {$bx0 - $ax1}]
-      set low [expr {max($ay0, $by0)}]
-      set high [expr {min($ay1, $by1)}]
-      if {$gap > 0 && $gap <= 60 && $high - $low > 100} {
-        foreach layer {met1 met2 met3 met4} {
-          set_global_routing_region_adjustment [list $ax1 $low $bx0 $high] -layer $layer \
-            -adjustment $::env(GRT_SLOT_ADJUSTMENT)
-        }
-        incr slots
-      }
-    }
-  }
-  utl::info FLW 945 "$slots slots between macros keep [expr {100 * $::env(GRT_SLOT_ADJUSTMENT)}] % of their tracks from the global route"
-}
-
 # the trunk's wide rule is taken off for the global route and put back by the hook after it (antenna.tcl),
 # since the global router drops it one net at a time on overflow and starts its rounds again (see the
 # configuration); the detailed router then routes the trunk wide within the guides

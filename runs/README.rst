@@ -56,6 +56,7 @@ grt-11       44f7b49  global route n/a        n/a          n/a        22790    n
 centre-2     34446f2  global route n/a        n/a          n/a        60751    n/a      n/a
 clock-3      42807f7  clock tree   0.004      0.0          0.150      n/a      n/a      n/a
 paths-2      ba8839e  path report  -2.97      n/a          n/a        281      20       n/a
+grt-17       f64b24d  global route n/a        n/a          n/a        stopped  n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -167,6 +168,8 @@ path's net wire (``paths-1.rst``); its slack is on the flow's final extraction.
 ``paths-2`` reads signoff-3's databases: its slack is on the final extraction with the
 flow's constraints, its overflow the global router's last report, and its DRC figure the
 router's 20 shorts (``paths-2.rst``).
+``grt-17`` was stopped in its rounds of rip-up, where region adjustments over the slots
+between macros had corrupted the router's resources (``grt-17.rst``).
 ``eco-4`` is the functional ECO on route-5's final database with the patch routed on the
 base's wires; its slack and hold are the sign-off command's, and its DRC figure the
 router's count, which hides 56 open trunk nets (``eco-4.rst``). ``eco-5`` is the timing ECO
