@@ -11,10 +11,10 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 # each stage reruns only when its own settings or the content of its inputs change
 SYNTH_SETTINGS = $(foreach v,VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS SYNTH_HIERARCHICAL ABC_AREA ADDER_MAP_FILE SYNTH_ARGS ABC_CLOCK_PERIOD_IN_PS SYNTH_MEMORY_MAX_BITS SYNTH_CANONICALIZE_TCL CORNERS,$(v)=$($(v)))
 FLOORPLAN_SETTINGS = $(foreach v,CELL_AREA TARGET_UTILIZATION CENTRE_SPREAD TARGET_ASPECT EAST_COLUMN MACRO_HALO MIN_CHANNEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,$(v)=$($(v)))
-PLACE_SETTINGS = $(foreach v,MACRO_SIDE_MOVE PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT SCAN_CHAINS PLACE_BIN_GRID ENABLE_DPO,$(v)=$($(v)))
+PLACE_SETTINGS = $(foreach v,PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT SCAN_CHAINS PLACE_BIN_GRID ENABLE_DPO,$(v)=$($(v)))
 CI_PLACE_SETTINGS = $(PLACE_SETTINGS) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 FLOORPLAN_SCRIPTS = flow/outline.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl flow/fastroute.tcl
-PLACE_SCRIPTS = flow/global_place_post.tcl flow/scan_stitch.tcl flow/netlist.tcl flow/padding.tcl flow/macro_side.tcl flow/place_repair.tcl
+PLACE_SCRIPTS = flow/global_place_post.tcl flow/scan_stitch.tcl flow/netlist.tcl flow/padding.tcl flow/place_repair.tcl
 
 .PHONY: all synth floorplan place ci-place cts grt route check-floorplan check-floorplan-fault early report-timing place-image \
   clock-report clock-report-fault clean
@@ -168,9 +168,9 @@ solver-cells:
 	$(CENTRE_RUN) --odb $(CELLS_ODB) --cells u_chol_solve/
 
 # clock tree, with repair after it at both corners
-CTS_SETTINGS = $(foreach v,MACRO_SIDE_MOVE CTS_ARGS CELL_PAD_IN_SITES_DETAIL_PLACEMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT,$(v)=$($(v)))
+CTS_SETTINGS = $(foreach v,CTS_ARGS CELL_PAD_IN_SITES_DETAIL_PLACEMENT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT,$(v)=$($(v)))
 $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
-	@$(STAMP) $@ '$(CTS_SETTINGS)' $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_prepare.tcl flow/cts.tcl flow/padding.tcl flow/macro_side.tcl \
+	@$(STAMP) $@ '$(CTS_SETTINGS)' $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_prepare.tcl flow/cts.tcl flow/padding.tcl \
 	  $(FLOW_SDC) constraints/seatbf_common.sdc
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
@@ -179,9 +179,9 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(RESULTS)/4_cts.odb
 
 # global routing alone, then the full route
-GRT_SETTINGS = $(foreach v,MACRO_SIDE_MOVE MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_TRUNK_NDR_AFTER GRT_CLOCK_FIRST CELL_PAD_IN_SITES_DETAIL_PLACEMENT GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR TNS_END_PERCENT,$(v)=$($(v)))
+GRT_SETTINGS = $(foreach v,MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENTS GRT_TRUNK_NDR_AFTER GRT_CLOCK_FIRST CELL_PAD_IN_SITES_DETAIL_PLACEMENT GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR TNS_END_PERCENT,$(v)=$($(v)))
 $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
-	@$(STAMP) $@ '$(GRT_SETTINGS)' $(RESULTS)/4_cts.odb flow/grt.tcl flow/antenna.tcl flow/padding.tcl flow/macro_side.tcl \
+	@$(STAMP) $@ '$(GRT_SETTINGS)' $(RESULTS)/4_cts.odb flow/grt.tcl flow/antenna.tcl flow/padding.tcl \
 	  flow/clock_route.tcl flow/merge_guides.py
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt

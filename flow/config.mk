@@ -93,9 +93,6 @@ export GLOBAL_PLACEMENT_ARGS = -bin_grid_count $(PLACE_BIN_GRID)
 # the placement improver ignores the conb_1 padding and left one violation in place-3, so it is off
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
-# 1 moves each buffer that a legalization would leave across a macro from its wire to the macro's edge on
-# that wire's way round, before the legalization (flow/macro_side.tcl)
-export MACRO_SIDE_MOVE ?= 1
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

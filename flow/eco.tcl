@@ -226,8 +226,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# new and changed buffers go to their wire's side of each macro first (flow/macro_side.tcl): in eco-5 two
-# rebuffered long-wire nets were routed across u_cov_bank0 and u_cov_bank1 and left 206 shorts
+# new and changed buffers go to their wire's side of each macro first: in eco-5 two rebuffered long-wire
+# nets were routed across u_cov_bank0 and u_cov_bank1 and left 206 shorts
+source flow/macro_side.tcl
 macro_side::move
 macro_side::move
 utl::info FLW 956 "[out_of_macros] new or changed cells set down outside the macros"

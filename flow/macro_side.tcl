@@ -1,16 +1,17 @@
-# Buffers put back on the side of a macro where their wire runs, before each legalization.
+# The timing ECO's new and changed buffers, put on the side of a macro where their wire runs before the
+# ECO's legalization.
 #
-# The repair's buffers are placed along each net's Steiner tree, which crosses the SRAMs, and the legalizer
-# then takes a buffer that lands over a macro to the nearest free row, which can be the macro's far side
-# from its loads. Its wire then goes round the macro: in signoff-3 the worst path's buf_12 sat 18 um below
-# u_wgt_bank_a and drove 13 loads above it over 4,629 um of routed wire for 636 um of half-perimeter, and
-# 114 nets of that database had their driver across a macro from every load (make macro-side).
-#
+# The repair places buffers along each net's Steiner tree, which crosses the SRAMs, and the legalizer takes a
+# buffer that lands over a macro to the nearest free row, which can be the macro's far side from its loads.
 # For each buffer or inverter off the clock tree, the cost of a place is the length of its longest path from
 # the driver of its input through the cell to a load, each leg measured round the macros that block it. A
-# cell over a macro, or one whose cost exceeds its straight Manhattan length by more than the slack below,
+# cell over a macro, or one whose cost exceeds its straight Manhattan length by more than the gain below,
 # is moved to the cheapest of a set of places on the edges of the macros near its nets (each macro widened
 # by its halo and a margin). The legalizer then puts it on the nearest free site from there.
+#
+# Before every legalization of the whole flow it moved 619 buffers at detailed placement, and the global
+# route then still had 5,570 tracks of overflow after 30 rounds, against 277 without it (grt-18), so the
+# flow's own legalizations run without it.
 
 namespace eval macro_side {
   variable boxes {}
@@ -231,27 +232,4 @@ proc macro_side::move {} {
   }
   utl::info FLW 950 "macro side: $moved buffers moved, $inside_count from over a macro, $shortened to a shorter way round"
   return $moved
-}
-
-# a database with routed wire is an ECO's, where only new and resized cells may move
-proc macro_side::routed {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# each legalization without arguments moves the buffers first, twice, so that a chain follows its first cells;
-# MACRO_SIDE_MOVE 0 leaves them where the repair put them, and a routed database is never changed
-if {[info commands macro_side_stock_detailed_placement] eq ""} {
-  rename detailed_placement macro_side_stock_detailed_placement
-  proc detailed_placement {args} {
-    if {![llength $args] && [env_var_equals MACRO_SIDE_MOVE 1] && ![macro_side::routed]} {
-      macro_side::move
-      macro_side::move
-    }
-    return [macro_side_stock_detailed_placement {*}$args]
-  }
 }

@@ -1,4 +1,2 @@
 # a conb_1 that abuts some cells breaks npc.2, so it keeps one site clear on each side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# buffers kept on the side of a macro where their wire runs, at each legalization
-source flow/macro_side.tcl

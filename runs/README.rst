@@ -57,6 +57,7 @@ centre-2     34446f2  global route n/a        n/a          n/a        60751    n
 clock-3      42807f7  clock tree   0.004      0.0          0.150      n/a      n/a      n/a
 paths-2      ba8839e  path report  -2.97      n/a          n/a        281      20       n/a
 grt-17       f64b24d  global route n/a        n/a          n/a        stopped  n/a      n/a
+grt-18       b1f8df2  global route n/a        n/a          n/a        stopped  n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -170,6 +171,8 @@ flow's constraints, its overflow the global router's last report, and its DRC fi
 router's 20 shorts (``paths-2.rst``).
 ``grt-17`` was stopped in its rounds of rip-up, where region adjustments over the slots
 between macros had corrupted the router's resources (``grt-17.rst``).
+``grt-18`` was stopped in its rounds of rip-up, with four to twenty times ``grt-16``'s
+overflow after buffers had been moved to the macros' edges (``grt-18.rst``).
 ``eco-4`` is the functional ECO on route-5's final database with the patch routed on the
 base's wires; its slack and hold are the sign-off command's, and its DRC figure the
 router's count, which hides 56 open trunk nets (``eco-4.rst``). ``eco-5`` is the timing ECO
