@@ -84,7 +84,8 @@ global route therefore size the long nets for about three quarters of their rout
 What follows
 ------------
 
-The flow now moves buffers before each legalization (``flow/macro_side.tcl``) and keeps
-half of each slot between macros from the global route (``GRT_SLOT_ADJUSTMENT``), both
-in commit f64b24d. Not addressed: the overflow west of ``u_wgt_bank_a`` and the load
-that the estimates miss.
+Two fixes were tried from these readings and both were taken out again: a region
+adjustment over the slots between macros corrupted the global router's resources
+(``grt-17``), and the buffer move before every legalization raised the global overflow
+(``grt-18``). Not addressed: the overflow west of ``u_wgt_bank_a``, the detailed
+router's detours and the load that the estimates miss.
