@@ -149,6 +149,10 @@ export ECO_SETUP ?= 1
 # That route converged on route-5 for the pivot floor, but left 56 clock trunk nets open (run eco-4), so the
 # ECO stages route the block from the guides
 export ECO_ROUTE_ON_BASE ?= 0
+# 1 removes the buffers that lie far off their net's path before the setup repair. With it, the repair of
+# signoff-3 changed 2,934 nets, and their route on the base's wires was still at 7,351 violations after ten
+# iterations (eco-6)
+export ECO_DETOUR_REMOVAL ?= 1
 # the setup margin covers the gap between the placement estimate of the repaired nets and their routed wire;
 # the iteration bound keeps the repair to about half an hour, since on route-5's final database the worst
 # slack stopped moving after about 700 iterations while the total still fell

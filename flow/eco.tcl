@@ -174,7 +174,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 est::set_parasitics_src placement
 port_buffers "before the repair"
 # ECO_SETUP 0 leaves the buffers and setup as they are and repairs slew, load and hold only
-if {$::env(ECO_SETUP)} {
+if {$::env(ECO_SETUP) && $::env(ECO_DETOUR_REMOVAL)} {
   set detoured [detour_buffers 300]
   utl::info FLW 955 "[llength $detoured] buffers lie more than 300 um off their net's path and are removed"
   # the timer's own instances, since names with escaped brackets passed as text were not found (10 of 527)
