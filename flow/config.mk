@@ -153,6 +153,8 @@ export ECO_ROUTE_ON_BASE ?= 0
 # signoff-3 changed 2,934 nets, and their route on the base's wires was still at 7,351 violations after ten
 # iterations (eco-6)
 export ECO_DETOUR_REMOVAL ?= 1
+# 1 routes the block globally again after the repair, before its detailed route from the guides
+export ECO_GLOBAL_ROUTE ?= 0
 # the setup margin covers the gap between the placement estimate of the repaired nets and their routed wire;
 # the iteration bound keeps the repair to about half an hour, since on route-5's final database the worst
 # slack stopped moving after about 700 iterations while the total still fell

@@ -317,6 +317,37 @@ if {$::env(ECO_ANTENNA_DIODES)} {
   check_placement -verbose
 }
 
+# The whole block routed globally again, as the global route stage does it: the trunk's wide rule off
+# during the route and the clock nets on the guides of their own route (grt.tcl, antenna.tcl). The
+# repair of eco-6 changed 2,934 nets, and their guides from the incremental route led to 7,351
+# violations after ten iterations.
+proc global_route_again {} {
+  set block [ord::get_db_block]
+  set trunk {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clk_trunk"} {
+      lappend trunk $net
+      $net setNonDefaultRule NULL
+    }
+  }
+  global_route -congestion_iterations 50 -allow_congestion -verbose
+  set clock_guides $::env(RESULTS_DIR)/5_0_clock.guide
+  if {![file exists $clock_guides]} {
+    utl::error FLW 967 "no guides of the clock route in $clock_guides"
+  }
+  set main_guides $::env(RESULTS_DIR)/5_2_eco_main.guide
+  set merged_guides $::env(RESULTS_DIR)/5_2_eco_merged.guide
+  write_guides $main_guides
+  exec python3 flow/merge_guides.py $main_guides $clock_guides $merged_guides >@ stdout 2>@ stderr
+  read_guides $merged_guides
+  set rule [$block findNonDefaultRule clk_trunk]
+  foreach net $trunk {
+    $net setNonDefaultRule $rule
+  }
+  utl::info FLW 968 "block routed globally again, [llength $trunk] trunk nets with their rule back"
+}
+
 # Every signal wire is taken up and the block is routed again from the guides. Routed on the other nets'
 # wires (ECO_ROUTE_ON_BASE=1), the first round's changes on route-5 (398 cells added, 706 resized or moved,
 # 3,318 nets) still had 42,105 violations after eight iterations (run eco-3), and such a route left clock
@@ -331,6 +362,9 @@ if {$::env(ECO_ROUTE_ON_BASE)} {
 }
 if {$left > 0} {
   remove_signal_wires
+  if {$::env(ECO_GLOBAL_ROUTE)} {
+    global_route_again
+  }
   route_patch $::env(LOG_DIR)/${stem}_drt_block.log {*}$route_args
   utl::info FLW 966 "route of the block: [drc_count $::env(REPORTS_DIR)/${stem}_drc.rpt] violations"
 }
