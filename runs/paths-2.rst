@@ -81,6 +81,14 @@ On 4,538 sampled signal nets of the final database, the extracted wire capacitan
 50 fF, 1.28 for 50 to 100 fF and 1.40 above 100 fF of estimate. The repairs before the
 global route therefore size the long nets for about three quarters of their routed load.
 
+The global route stage repairs on the global route's estimate, not on placement. On
+the same nets, after a global route of the stage's database (10 rounds, the flow's layer
+adjustments, trunk rule off), the extracted wire capacitance was 0.98 times that
+estimate in total: 0.54 on nets below 5 fF extracted, 0.91 from 5 to 20 fF, 1.06 from 20
+to 100 fF and 1.19 above 100 fF. The global route's estimate is therefore close, a tenth
+to a fifth short on the long nets only, and a capacitance scale in the flow would not
+serve.
+
 What follows
 ------------
 
@@ -88,4 +96,4 @@ Two fixes were tried from these readings and both were taken out again: a region
 adjustment over the slots between macros corrupted the global router's resources
 (``grt-17``), and the buffer move before every legalization raised the global overflow
 (``grt-18``). Not addressed: the overflow west of ``u_wgt_bank_a``, the detailed
-router's detours and the load that the estimates miss.
+router's detours, and the fifth of their load that the estimates miss on the longest nets.
