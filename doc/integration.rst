@@ -391,5 +391,6 @@ The following are outside what the block's own runs cover:
 * The ECO revision's layout netlist has been proved against its base in functional and
   shift mode on route-5 (run ``eco-4``), which is not a signed-off base. That layout was
   routed on the base's wires and has 56 open clock trunk nets, and its gate simulation
-  fails from random initial state (design review, G1). The ECO layout routed from the
-  guides has not been run.
+  fails from random initial state (design review, G1). The base RTL now resets
+  ``rec_s5_valid`` for G1, but no layout of that RTL has been made yet. The ECO layout
+  routed from the guides has not been run.
