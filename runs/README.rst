@@ -59,6 +59,7 @@ paths-2      ba8839e  path report  -2.97      n/a          n/a        281      2
 grt-17       f64b24d  global route n/a        n/a          n/a        stopped  n/a      n/a
 grt-18       b1f8df2  global route n/a        n/a          n/a        stopped  n/a      n/a
 eco-6        544a84a  timing ECO   -0.191     -0.6         0.471      n/a      7351     n/a
+grt-19       148a89a  global route n/a        n/a          n/a        106      n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -177,6 +178,7 @@ overflow after buffers had been moved to the macros' edges (``grt-18.rst``).
 ``eco-6`` is the timing ECO with setup repair on signoff-3's detailed route; its slack is
 the repair's own, and its DRC figure the router's after ten iterations on the base's
 wires, where it was stopped (``eco-6.rst``).
+``grt-19`` stopped on an error in its hook after 10,106 antenna diodes (``grt-19.rst``).
 ``eco-4`` is the functional ECO on route-5's final database with the patch routed on the
 base's wires; its slack and hold are the sign-off command's, and its DRC figure the
 router's count, which hides 56 open trunk nets (``eco-4.rst``). ``eco-5`` is the timing ECO
