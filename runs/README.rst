@@ -60,6 +60,7 @@ grt-17       f64b24d  global route n/a        n/a          n/a        stopped  n
 grt-18       b1f8df2  global route n/a        n/a          n/a        stopped  n/a      n/a
 eco-6        544a84a  timing ECO   -0.191     -0.6         0.471      n/a      7351     n/a
 grt-19       148a89a  global route n/a        n/a          n/a        106      n/a      n/a
+eco-8        b7a7665  timing ECO   -0.191     -0.6         0.471      96       0        n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -179,6 +180,9 @@ overflow after buffers had been moved to the macros' edges (``grt-18.rst``).
 the repair's own, and its DRC figure the router's after ten iterations on the base's
 wires, where it was stopped (``eco-6.rst``).
 ``grt-19`` stopped on an error in its hook after 10,106 antenna diodes (``grt-19.rst``).
+``eco-8`` is the timing ECO with the block routed globally and in detail again; its slack
+is the repair's own, its overflow the new global route's and its DRC figure the
+router's (``eco-8.rst``).
 ``eco-4`` is the functional ECO on route-5's final database with the patch routed on the
 base's wires; its slack and hold are the sign-off command's, and its DRC figure the
 router's count, which hides 56 open trunk nets (``eco-4.rst``). ``eco-5`` is the timing ECO
