@@ -135,13 +135,12 @@ export SKIP_ANTENNA_REPAIR = 1
 export ROUTE_CORES = 12
 # bounds the router's time, and what is left after 25 iterations goes to the ECO stage
 export DETAILED_ROUTE_END_ITERATION = 25
-# the timing ECO on extracted parasitics (flow/eco.tcl) runs between the detailed route and the antenna stage
-# when SKIP_ECO is 0. Signoff-2 found route-5 at -2.274 ns of setup at ss with 1,276 slew and 246 load misses:
-# the global route stage's repair had put long-wire buffers on detoured routes, and its second legalization
-# moved some by up to 705 um. The ECO's repair met func setup on its own estimate, but the block's route after
-# it stalled at 8,693 violations (run eco-3), so the stage is off and the global route stage repairs in func
-# mode instead
-export SKIP_ECO ?= 1
+# the timing ECO on extracted parasitics (flow/eco.tcl) runs between the detailed route and the antenna stage.
+# The routed block misses setup by more than the global route's estimate shows, mostly where the detailed
+# router took nets round the macros (paths-2). On signoff-3 the ECO's repair took setup at ss from -4.272 to
+# -0.191 ns on its own estimate; routed on the base's wires its changes did not converge (eco-3, eco-6), but
+# with the block routed globally and in detail again they reached zero violations (eco-8)
+export SKIP_ECO ?= 0
 # 1 takes the detoured buffers out and repairs setup as well; 0 adds the missing port buffers and repairs
 # slew, load and hold only, which changes fewer nets and leaves the detours to the global route
 export ECO_SETUP ?= 1
@@ -154,7 +153,7 @@ export ECO_ROUTE_ON_BASE ?= 0
 # iterations (eco-6)
 export ECO_DETOUR_REMOVAL ?= 1
 # 1 routes the block globally again after the repair, before its detailed route from the guides
-export ECO_GLOBAL_ROUTE ?= 0
+export ECO_GLOBAL_ROUTE ?= 1
 # the setup margin covers the gap between the placement estimate of the repaired nets and their routed wire;
 # the iteration bound keeps the repair to about half an hour, since on route-5's final database the worst
 # slack stopped moving after about 700 iterations while the total still fell
