@@ -212,11 +212,21 @@ Design review
        head flow 114 nets have their driver across a macro from every load, the worst
        of them 636 um apart and routed over 4.6 mm (``signoff-3``, ``make macro-side``).
        The head flow's detailed route ended with 20 shorts of one such net at the corner
-       of ``u_wgt_bank_a``.
+       of ``u_wgt_bank_a``. Most of those 114 nets are buffer chains whose first driver
+       already lies across the macro, and only 7 to 9 have a driver that a move would
+       help. The worst paths of ``signoff-3`` run through three nets that the detailed
+       router took round the macros (4.6, 4.1 and 3.7 mm routed for 1.6 to 1.8 mm of
+       guide), and the global route's estimate is within a fifth of the extracted load
+       (``paths-2``). Buffers moved to the macros' edges before each legalization
+       raised the global overflow (``grt-18``), and a region adjustment over the slots
+       between macros corrupted the global router's resources (``grt-17``), so both are
+       out. The timing ECO now repairs the routed block on its extracted parasitics and
+       routes the block globally and in detail again, which converged (``eco-8``).
      - ``make centre-wire``, ``make path-wire`` and ``make macro-side``; runs
        ``centre-1``, ``centre-2``, ``grt-8``, ``route-3``, ``route-4`` (violations by
-       iteration), ``grt-10``, ``grt-13``, ``grt-14``, ``route-5``, ``paths-1`` and
-       ``signoff-3``; ``routing`` check
+       iteration), ``grt-10``, ``grt-13``, ``grt-14``, ``route-5``, ``paths-1``,
+       ``signoff-3``, ``paths-2``, ``grt-17``, ``grt-18`` and ``eco-8``; ``routing``
+       and ``slack`` checks
    * - D2
      - The outline is sized at 25.6 %, a die of 7.66 mm2 against the 5.5 mm2 that 46 %
        of the freeze's 1.19 mm2 of cells gives beside 2.752 mm2 of macros.
@@ -290,9 +300,14 @@ Design review
        route put 6,817 diodes in, and its route had 56,845 and then 15,305 violations after
        the first two passes before it was stopped. A route on a routed database also left
        clock trunk nets open in ``eco-4``, so the antennas stay open (1,998 nets in
-       ``signoff-3``).
+       ``signoff-3``). Diodes in the global route's hook after the jumpers went in at
+       10,106 for 2,496 violations, and the repair after them stopped on EST-0104,
+       because the diodes' nets had no global route (``grt-19``). A route of the whole
+       block, global and detailed, after the timing ECO's 2,934 changed nets converged
+       (``eco-8``), so diodes on the routed wire followed by such a route are the next
+       trial.
      - ``antenna`` and ``slack`` checks; runs ``grt-8``, ``grt-9``, ``route-5``,
-       ``eco-3``, ``eco-4`` and ``signoff-3``
+       ``eco-3``, ``eco-4``, ``signoff-3``, ``grt-19`` and ``eco-8``
    * - D6
      - 172,376 cells with two lanes, 4.5 times the statement of work's estimate, the
        solver alone 86,227.
