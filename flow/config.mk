@@ -135,12 +135,13 @@ export SKIP_ANTENNA_REPAIR = 1
 export ROUTE_CORES = 12
 # bounds the router's time, and what is left after 25 iterations goes to the ECO stage
 export DETAILED_ROUTE_END_ITERATION = 25
-# the timing ECO on extracted parasitics (flow/eco.tcl) runs between the detailed route and the antenna stage.
-# The routed block misses setup by more than the global route's estimate shows, mostly where the detailed
-# router took nets round the macros (paths-2). On signoff-3 the ECO's repair took setup at ss from -4.272 to
-# -0.191 ns on its own estimate; routed on the base's wires its changes did not converge (eco-3, eco-6), but
-# with the block routed globally and in detail again they reached zero violations (eco-8)
-export SKIP_ECO ?= 0
+# the timing ECO on extracted parasitics (flow/eco.tcl) runs between the detailed route and the antenna stage
+# when SKIP_ECO is 0. On signoff-3 its repair took setup at ss from -4.272 to -0.191 ns on its own estimate,
+# and with the block routed globally and in detail again its changes routed to zero violations (eco-8). But
+# that route sent other nets round the overflow west of u_wgt_bank_a (net42309: 8,121 um routed for 1.5 mm
+# between its pins), and the routed block read -6.842 ns against -2.97 ns before the ECO, on the same
+# constraints (signoff-4), so the stage stays off
+export SKIP_ECO ?= 1
 # 1 takes the detoured buffers out and repairs setup as well; 0 adds the missing port buffers and repairs
 # slew, load and hold only, which changes fewer nets and leaves the detours to the global route
 export ECO_SETUP ?= 1
