@@ -15,13 +15,16 @@ is the head flow routed at commit `ba8839e`.
 
 ## Status
 
-RTL freeze is declared on the RTL of commit `40cb12f` (specification, RTL freeze). Three
+RTL freeze is declared on the RTL of commit `40cb12f` (specification, RTL freeze). Four
 RTL changes have been made since, each with a reason from the design review: the APB
 slave reads `apb_penable` (D7), the work matrix's term posts are split by the row parity
-of their target, and port b reads only the six subdiagonal entries with the cross
-products' other operand held, while all writes share one load line (both D1). Every port
-stays cycle-exact against the traces recorded from the frozen RTL on every bench run, and
-bench, coverage and mutants pass on commit `34446f2`, which holds all three.
+of their target, port b reads only the six subdiagonal entries with the cross products'
+other operand held, while all writes share one load line (both D1), and the recurrence's
+stage 5 valid flag is reset, so that a value from power-up on the solver's gated clock
+no longer abandons the first solve (G1). Every port stays cycle-exact against the traces
+recorded from the frozen RTL on every bench run (`make port-trace-compare` on the G1 RTL),
+and CI passed on commit `0a942c9`, which holds all four. The G1 RTL has not been laid out
+yet: every layout below is of the RTL before it.
 
 The last whole sign-off run is `signoff-3` (`runs/signoff-3.rst`), `make signoff` of
 commit `ba8839e`: the head flow with the tree of `clock-3`, its global route stage run to
@@ -34,36 +37,40 @@ corner of `u_wgt_bank_a` that the detailed route left (LVS and DRC), the clock t
 skew and insertion at ss (314 ps and 3.573 ns), recurrence stage 1 (-0.154 ns against
 1.0 ns) and the die-area goal.
 
-The global route stage now ends at -0.124 ns on its own estimate, once its hook repairs
-setup again on the jumpered route (`runs/grt-16.rst`), against -2.57 ns in `grt-15`. The
-routed block misses by 4.0 ns because buffers sit across a macro from their loads:
-`make macro-side` finds 114 nets whose driver lies on the far side of a macro from every
-load, and the worst path runs through one (`u_scale/net33989`, 636 um of half-perimeter,
-4,629 um routed round `u_wgt_bank_a`). The legalizer puts a buffer that repair placed
-over a macro on the nearest free row, which can be the macro's far side. On route-5 the
-worst paths crossed the core twice (`runs/paths-1.rst`). Both point at placement: buffers
-held on their loads' side of each macro, and the solver's control near the registers it
-feeds.
+Where the routed block loses its setup is now measured (`runs/paths-2.rst`). The global
+route's estimate is within a fifth of the extracted load (0.98 of it in total), but the
+detailed router takes some nets a long way round the overflow that the global route
+leaves west of and below `u_wgt_bank_a`, and the worst paths run through them
+(`u_scale/net33989`, 4.6 mm routed for 1.6 mm of guide). Most of the nets that
+`make macro-side` finds across a macro are buffer chains whose first driver already lies
+there. Two fixes from these readings were tried and taken out again: a region adjustment
+over the slots between macros corrupted the global router's resources (`grt-17`), and
+buffers moved to the macros' edges before every legalization raised the global overflow
+four to twenty times (`grt-18`).
 
-The timing ECO on extracted parasitics (`flow/eco.tcl`, off unless `SKIP_ECO=0`) repairs
-setup on its own estimate, but no route after it converged (`runs/eco-3.rst`); without
-setup repair its route on route-5's wires came within 48 violations and ended at 208
-shorts of two rebuffered nets against two macros (`runs/eco-5.rst`). Routes on a routed
-database are risky on this block: the functional ECO's route on route-5's wires converged
-in four iterations, but the router had rerouted parts of 56 clock trunk nets and left
-them open, which only the sign-off's LVS showed (`runs/eco-4.rst`). The ECO stages
-therefore route the block from the guides after their edits, and `make wire-compare`
-lists every net that such a route changed and fails on a trunk net. The antenna repair on
-route-5's routed wire put 6,817 diodes in; its route had 15,305 violations after the
-first iteration and was stopped.
+The timing ECO on extracted parasitics (`flow/eco.tcl`) takes signoff-3 from -4.272 to
+-0.191 ns on its own estimate. Routed on the base's wires its 2,934 changed nets stalled
+at 7,351 violations (`eco-6`), but with the whole block routed globally and in detail
+again they reached zero at iteration 21 (`eco-8`). That new route, however, sent other
+nets round the same overflow: `net42309` has 8,121 um of wire for 1.5 mm between its pins,
+and the routed block reads -6.842 ns on the flow's constraints against -2.97 ns before the
+ECO, so the stage stays off (`SKIP_ECO=1`). The overflow west of `u_wgt_bank_a` is
+therefore the next cause to remove, at the floorplan or in the placement's density there.
+Run `signoff-4`, the sign-off command on that ECO's database, was still running at this
+commit; its record follows in `runs/` when it ends. Antenna diodes in the global route's
+hook after the jumpers went in at 10,106 and stopped the stage, because their nets had no
+global route (`grt-19`).
 
 The functional ECO (`eco-4`) adds 95 cells and moves none on route-5, and its netlist is
 proved equal to the base's with the enable held at 0 in func and shift mode. Its ports
 match the frozen RTL's traces on 11 of 12 runs (`registers` writes the new bit) and the
 ECO RTL's traces on all 13, floor cases included. Gate simulation from random initial
-state found that the recurrence's stage 5 registers have no reset on the solver's gated
-clock, so the first solve can be abandoned after power-up (design review, G1). That needs
-an RTL change to the frozen revision and the whole flow again.
+state found G1, now fixed in the RTL. The ECO now also feeds the enable to its copy in the
+solver through a `buf_4` every 400 um (3 on signoff-3's base), since its flop drove
+468.8 fF with 6 ns of slew on route-5. The plain SDC of the views is now written for each
+mode and corner, each in a session with that corner alone, and on signoff-3's views every
+port's slack agrees with the sign-off SDC to 0.1 ps (the single file of each mode was up
+to 10.1 ps off).
 
 The runs that led here:
 
@@ -93,6 +100,8 @@ The runs that led here:
 - `eco-3` and `eco-5` are the timing ECO with and without setup repair, `grt-15` and
   `grt-16` the global route stage's repair in func mode, `eco-4` the functional ECO on
   route-5, and `paths-1` the worst paths of route-5 by wire.
+- `paths-2`, `grt-17` to `grt-19`, `eco-6` and `eco-8` are this round's readings and
+  trials, described above.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -137,7 +146,8 @@ recurrence stage 1 (-0.154 ns against 1.0 ns); the clock tree's skew and inserti
 on 263 ports in signoff-3 (now written for each corner, which agrees on that run's views,
 but no whole sign-off run has built them yet); the functional ECO on the head
 base (`eco-4` ran on route-5, where its route on the base's wires left clock trunk nets
-open and gate simulation found G1), its views and its sign-off; release 1.0, which the
+open and gate simulation found G1, which is fixed in the RTL but not yet laid out), its
+views and its sign-off; release 1.0, which the
 release bars refuse on the six open sign-off items (`runs/release-1.rst`, SIGNOFF FAIL). The review
 findings and their runs are in `doc/design_review.rst`, and the known weaknesses of the
 verification in `doc/verification.rst`.
@@ -152,11 +162,12 @@ It runs the model's tests, `signoff run signoff/seatbf.toml --only
 lock,design,bench,mutants,coverage`, the four-state check (`make xprop`), synthesis
 and the fast global placement (`make ci-place`) with the floorplan and scan check on
 it, `signoff run --early` on the placed database, and the check's fault target
-(`make check-floorplan-fault`). It took 1004 s from an empty build folder
-(commit `720ebc1`, beside a sign-off run, with the flow's default of 6 threads). `make place` runs the full timing-driven placement with its setup
+(`make check-floorplan-fault`). It took 1375 s from an empty build folder
+(commit `0a942c9`, beside two flow runs, with the flow's default of 6 threads). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew, insertion, clock-pin
 slew and port-register arrival by corner and mode, `make grt` the global route with its repair, `make route` the detailed route, the timing
-ECO on extracted parasitics (with `SKIP_ECO=0`; its route does not converge yet) and the antenna stage, `make final` the fill and the GDS, `make views` the
+ECO on extracted parasitics (with `SKIP_ECO=0`, which routes the block again and converged, but
+left setup worse) and the antenna stage, `make final` the fill and the GDS, `make views` the
 hand-off views (checked by `make views-sdc-check` and `make pin-check`), and `make signoff` all of it followed by the `signoff` command and the
 project's own checks. `make scan-shift` and `make port-trace-compare` run the project's
 other own checks, `make apb-fault` shows the testbench's APB protocol checks failing on
