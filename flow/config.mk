@@ -138,9 +138,9 @@ export DETAILED_ROUTE_END_ITERATION = 25
 # the timing ECO on extracted parasitics (flow/eco.tcl) runs between the detailed route and the antenna stage
 # when SKIP_ECO is 0. On signoff-3 its repair took setup at ss from -4.272 to -0.191 ns on its own estimate,
 # and with the block routed globally and in detail again its changes routed to zero violations (eco-8). But
-# that route sent other nets round the overflow west of u_wgt_bank_a (net42309: 8,121 um routed for 1.5 mm
-# between its pins), and the routed block read -6.842 ns against -2.97 ns before the ECO, on the same
-# constraints (signoff-4), so the stage stays off
+# that global route, after the repair, sent other nets round the overflow west of u_wgt_bank_a (net42309:
+# 8,121 um for 1.5 mm between its pins), and the routed block read -6.842 ns against -2.97 ns before the
+# ECO on the same constraints (eco-8), so the stage stays off
 export SKIP_ECO ?= 1
 # 1 takes the detoured buffers out and repairs setup as well; 0 adds the missing port buffers and repairs
 # slew, load and hold only, which changes fewer nets and leaves the detours to the global route

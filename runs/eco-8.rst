@@ -52,3 +52,24 @@ violations                     7,351 (10)   not routed   0 (21)
 which was stopped in its route: it changed more nets and left more setup than the
 removal. The repair's figures have the changed nets estimated from placement and the
 rest extracted; the routed figures are in ``signoff-4``.
+
+Routed result
+-------------
+
+On the final database of ``signoff-4`` (this stage's result with fill), timed with
+OpenSTA at ss in func mode on the flow's constraints and the final extraction, setup
+reads -6.842 ns (TNS -2,553.7 ns), against -2.97 ns for ``signoff-3`` on the same
+constraints (``paths-2``). The worst path runs from ``u_lane1/..out_value[6]`` through
+the new long-wire buffer ``wire42316``, whose net ``net42309`` has 8,120.6 um of wire
+for about 1.5 mm between its driver at (1128, 454) um and its loads at (2514, 566) and
+(2616, 571) um, so the buffer_16 drives 1.648 pF and the inverter after it sees 8.9 ns::
+
+     2    1.648    0.466    0.482    5.929 ^ wire42316/X (sky130_fd_sc_hd__buf_16)
+     3    0.012    1.659    8.867   14.797 v u_chol_solve/_72960_/Y (sky130_fd_sc_hd__inv_1)
+                                    -6.842   slack (VIOLATED)
+
+No net of that database was routed longer than one and a half times its guide plus
+200 um, so the detour is the new global route's, round the overflow in the channel below
+the weight banks, and not the detailed router's. The stage repairs before that global
+route and never sees its detours. A repair on the new global route's estimate between it
+and the detailed route, as the global route stage does, is what the stage lacks.

@@ -51,10 +51,11 @@ four to twenty times (`grt-18`).
 The timing ECO on extracted parasitics (`flow/eco.tcl`) takes signoff-3 from -4.272 to
 -0.191 ns on its own estimate. Routed on the base's wires its 2,934 changed nets stalled
 at 7,351 violations (`eco-6`), but with the whole block routed globally and in detail
-again they reached zero at iteration 21 (`eco-8`). That new route, however, sent other
-nets round the same overflow: `net42309` has 8,121 um of wire for 1.5 mm between its pins,
-and the routed block reads -6.842 ns on the flow's constraints against -2.97 ns before the
-ECO, so the stage stays off (`SKIP_ECO=1`). The overflow west of `u_wgt_bank_a` is
+again they reached zero at iteration 21 (`eco-8`). That new global route, however, sent
+other nets round the same overflow after the repair had run: `net42309` has 8,121 um of
+wire for 1.5 mm between its pins, and the routed block reads -6.842 ns on the flow's
+constraints against -2.97 ns before the ECO, so the stage stays off (`SKIP_ECO=1`) until
+it repairs again on its new global route before the detailed one. The overflow west of `u_wgt_bank_a` is
 therefore the next cause to remove, at the floorplan or in the placement's density there.
 Run `signoff-4`, the sign-off command on that ECO's database, was still running at this
 commit; its record follows in `runs/` when it ends. Antenna diodes in the global route's
