@@ -61,7 +61,7 @@ grt-18       b1f8df2  global route n/a        n/a          n/a        stopped  n
 eco-6        544a84a  timing ECO   -0.191     -0.6         0.471      n/a      7351     n/a
 grt-19       148a89a  global route n/a        n/a          n/a        106      n/a      n/a
 eco-8        b7a7665  timing ECO   -0.191     -0.6         0.471      96       0        n/a
-grt-20       bf29d5c  global route n/a        n/a          n/a        stopped  n/a      n/a
+grt-20       dfd8dfe  global route n/a        n/a          n/a        stopped  n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
