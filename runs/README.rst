@@ -62,6 +62,7 @@ eco-6        544a84a  timing ECO   -0.191     -0.6         0.471      n/a      7
 grt-19       148a89a  global route n/a        n/a          n/a        106      n/a      n/a
 eco-8        b7a7665  timing ECO   -0.191     -0.6         0.471      96       0        n/a
 grt-20       dfd8dfe  global route n/a        n/a          n/a        stopped  n/a      n/a
+signoff-4    ad98062  sign-off     -9.729     -3804        -0.001     96       0        n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -185,6 +186,8 @@ wires, where it was stopped (``eco-6.rst``).
 is the repair's own, its overflow the new global route's and its DRC figure the
 router's (``eco-8.rst``).
 ``grt-20`` stopped on GRT-0029 before its first round (``grt-20.rst``).
+``signoff-4`` is the sign-off command on ``eco-8``'s database, a trial with signoff-3's
+RTL; its hold is at ff and its DRC figure the router's (``signoff-4.rst``).
 ``eco-4`` is the functional ECO on route-5's final database with the patch routed on the
 base's wires; its slack and hold are the sign-off command's, and its DRC figure the
 router's count, which hides 56 open trunk nets (``eco-4.rst``). ``eco-5`` is the timing ECO

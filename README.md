@@ -57,8 +57,12 @@ wire for 1.5 mm between its pins, and the routed block reads -6.842 ns on the fl
 constraints against -2.97 ns before the ECO, so the stage stays off (`SKIP_ECO=1`) until
 it repairs again on its new global route before the detailed one. The overflow west of `u_wgt_bank_a` is
 therefore the next cause to remove, at the floorplan or in the placement's density there.
-Run `signoff-4`, the sign-off command on that ECO's database, was still running at this
-commit; its record follows in `runs/` when it ends. Antenna diodes in the global route's
+Run `signoff-4`, `make signoff` on that ECO's database (a trial with signoff-3's RTL),
+gives SIGNOFF FAIL: the route is clean, and LVS and the routing check pass for the first
+time on the head flow, but setup at ss reads -9.729 ns (2,097 endpoints), one scan path
+misses hold at ff by 0.87 ps, and gate simulation from random state fails at seed 2 with
+the pivot flag of an abandoned first solve, which is G1 on that RTL
+(`runs/signoff-4.rst`). Antenna diodes in the global route's
 hook after the jumpers went in at 10,106 and stopped the stage, because their nets had no
 global route (`grt-19`).
 
