@@ -15,4 +15,3 @@ seatbf,setup_slack_ns,-4.04256
 seatbf,synth_cells,169773
 seatbf,timed_endpoints,68372
 seatbf,wire_length_um,1.08903e+07
-seatbf,wire_length_um,1.08475e+07
