@@ -18,7 +18,10 @@ Verdict
     SIGNOFF FAIL seatbf (not signed off): 24 passed; failed: gatesim, rebuilt; open: antenna,
     slack, electrical, goals; not applicable: frozen, levels, faults, record
 
-``record`` wrote the run's 16 figures to the trial checkout's ``runs/signoff.csv``. They are not committed, since the committed file holds the figures of ``signoff-3``, the last sign-off of the head flow. Those that differ: setup at ss, wire length (10.85 m) and the figures above.
+``record`` wrote the run's 16 figures to the trial checkout's ``runs/signoff.csv``. They
+are not committed, since the committed file holds the figures of ``signoff-3``, the last
+sign-off of the head flow. Those that differ: setup at ss, wire length (10.85 m) and the
+figures above.
 
 Results
 -------

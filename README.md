@@ -75,7 +75,7 @@ solver through a `buf_4` every 400 um (3 on signoff-3's base), since its flop dr
 468.8 fF with 6 ns of slew on route-5. The plain SDC of the views is now written for each
 mode and corner, each in a session with that corner alone, and on signoff-3's views every
 port's slack agrees with the sign-off SDC to 0.1 ps (the single file of each mode was up
-to 10.1 ps off).
+to 10.1 ps off), as on every corner and mode of `signoff-4`'s views (36 of 36).
 
 The runs that led here:
 
@@ -147,9 +147,7 @@ route in all three attempts (`runs/outline-3.rst`); setup at ss (-4.043 ns), sle
 (1,456 and 262 pins); antennas (1,998 nets, no repair on the routed wire); the 20 shorts
 of one net at the corner of `u_wgt_bank_a` (routing, LVS and `make macro-cross`);
 recurrence stage 1 (-0.154 ns against 1.0 ns); the clock tree's skew and insertion at ss
-(314 ps and 3.573 ns); the plain SDC of the views, 1 to 10 ps away from the sign-off SDC
-on 263 ports in signoff-3 (now written for each corner, which agrees on that run's views,
-but no whole sign-off run has built them yet); the functional ECO on the head
+(314 ps and 3.573 ns); the functional ECO on the head
 base (`eco-4` ran on route-5, where its route on the base's wires left clock trunk nets
 open and gate simulation found G1, which is fixed in the RTL but not yet laid out), its
 views and its sign-off; release 1.0, which the
