@@ -374,9 +374,9 @@ have a row in ``signoff/pending``. The open items are:
 * the clock tree's insertion at ss and its skew on the final database,
 * the committed plain SDC of run ``signoff-3``, written with all three corners loaded,
   whose port slacks lie 1 to 10 ps from the sign-off SDC's on 263 ports (against a 5 ps
-  bar). The plain SDC of each corner, written from the same database and parasitics,
-  gave every port the sign-off SDC's slack to 0.1 ps, but is not committed yet, and
-  a whole ``make views`` has not been run with it,
+  bar). The plain SDC of each corner agreed to 0.1 ps on that database and on every
+  corner and mode of ``signoff-4`` (a trial, whose views are not committed), so the
+  committed views change to it with the next sign-off of the head flow,
 * the ECO revision on a routed base of the current RTL, and its sign-off (``make
   signoff-eco`` has not been run).
 
