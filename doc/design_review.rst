@@ -351,4 +351,5 @@ Design review
        gate simulation from random state exercises the fix.
      - ``gatesim`` of the sign-off command, seed 3 (listed in ``signoff/pending`` for
        ``seatbf_eco``; the base passed the same seed in ``signoff-2`` with other random
-       values)
+       values); on the base RTL before the fix, 9 runs fail at seed 2 in ``signoff-4``
+       with the pivot flag of an abandoned first solve; ``make port-trace-compare``
