@@ -165,8 +165,8 @@ It runs the model's tests, `signoff run signoff/seatbf.toml --only
 lock,design,bench,mutants,coverage`, the four-state check (`make xprop`), synthesis
 and the fast global placement (`make ci-place`) with the floorplan and scan check on
 it, `signoff run --early` on the placed database, and the check's fault target
-(`make check-floorplan-fault`). It took 1375 s from an empty build folder
-(commit `0a942c9`, beside two flow runs, with the flow's default of 6 threads). `make place` runs the full timing-driven placement with its setup
+(`make check-floorplan-fault`). It took 1077 s from an empty build folder
+(commit `7d98352`, with the flow's default of 6 threads). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew, insertion, clock-pin
 slew and port-register arrival by corner and mode, `make grt` the global route with its repair, `make route` the detailed route, the timing
 ECO on extracted parasitics (with `SKIP_ECO=0`, which routes the block again and converged, but
