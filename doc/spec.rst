@@ -762,22 +762,26 @@ the global route and back on for the detailed route. The global route stage's re
 takes setup in func mode (``scan_en`` and ``test_mode`` at 0), with 1.0 ns more setup
 uncertainty at the stage 1 registers, and hold in every mode.
 
-The detailed route can be followed by a timing ECO on parasitics extracted from it
-(``SKIP_ECO=0``), which is off until its route converges. A port
-that lost its buffer gets one back. With ``ECO_SETUP=1``, buffers that lie more than
-300 um off their net's path are removed, because the global route stage's repair had put
-long-wire buffers on detoured routes (527 on ``route-5``, up to 2.8 mm off). Slew and
-load are then repaired, with ``ECO_SETUP=1`` setup in func mode (``scan_en`` and
-``test_mode`` at 0) with 1.0 ns more uncertainty at the stage 1 registers, and hold with
-both free. The nets that the repair
-changes are estimated from placement, and every other net keeps its extracted
-parasitics. New and resized cells are legalized with the rest locked, the changed nets
-get guides from an incremental global route that reads every net's guides first
-(antenna diodes on the routed wire first, when ``ECO_ANTENNA_DIODES`` is 1), and the
-whole block is routed again from the guides (first on the other nets' wires with
-``ECO_ROUTE_ON_BASE=1``). With setup repaired on ``route-5``, neither an incremental
-detailed route of the changes nor the new route of the whole block converged (run
-``eco-3``).
+The detailed route is followed by a timing ECO on parasitics extracted from it
+(``SKIP_ECO=0``; it was off on the 2:1 outline, whose new global route after the repair
+detoured other nets). A port that lost its buffer gets one back. With
+``ECO_DETOUR_REMOVAL=1``, buffers that lie more than 300 um off their net's path are
+removed first, because on the 2:1 outline the global route stage's repair had put
+long-wire buffers on detoured routes (527 on ``route-5``, up to 2.8 mm off); the 1.8:1
+outline has none of that kind, and the flow leaves them. Slew and load are then repaired
+on placement estimates of the nets that the repair looks at, and every net still over its
+slew or load limit on the extracted wire gets a stronger driver of its cell family, or a
+buffer next to its driver where the family has none or the driver is a macro (three
+rounds at most). Setup is repaired in func mode (``scan_en`` and ``test_mode`` at 0) with
+1.0 ns more uncertainty at the stage 1 registers, and hold with both free. The nets that
+the repair changes are estimated from placement, and every other net keeps its extracted
+parasitics. New and resized cells are legalized with the rest locked, and the changed
+nets get guides from an incremental global route that reads every net's guides first.
+Antenna diodes then go in on the routed wire inside an incremental global route of their
+own (``ECO_ANTENNA_DIODES=1``), and the whole block is routed again from the guides.
+``ECO_ROUTE_ON_BASE=1`` tries the changed nets on the other nets' wires first, and
+``ECO_GLOBAL_ROUTE=1`` routes the block globally again instead; on the 2:1 outline neither
+converged to a usable result (runs ``eco-3``, ``eco-6``, ``eco-8`` and ``eco-9``).
 
 The grid has met1 rails, met4 vertical straps every 54.28 um
 over the logic, and met5 horizontal straps every 27.2 um over the whole block, which

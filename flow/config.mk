@@ -152,12 +152,12 @@ export ROUTE_CORES = 12
 # bounds the router's time, and what is left after 25 iterations goes to the ECO stage
 export DETAILED_ROUTE_END_ITERATION = 25
 # the timing ECO on extracted parasitics (flow/eco.tcl) runs between the detailed route and the antenna stage
-# when SKIP_ECO is 0. On signoff-3 its repair took setup at ss from -4.272 to -0.191 ns on its own estimate,
-# and with the block routed globally and in detail again its changes routed to zero violations (eco-8). But
-# that global route, after the repair, sent other nets round the overflow west of u_wgt_bank_a (net42309:
-# 8,121 um for 1.5 mm between its pins), and the routed block read -6.842 ns against -2.97 ns before the
-# ECO on the same constraints (eco-8), so the stage stays off
-export SKIP_ECO ?= 1
+# when SKIP_ECO is 0. On the 2:1 outline its new global route sent other nets round the overflow west of
+# u_wgt_bank_a after the repair (eco-8: -6.842 ns routed against -2.97 ns before), so it was off. The 1.8:1
+# outline routes with no overflow, and on signoff-5's route the repair with the routed-wire fix took slew
+# and load at ss from 935 and 152 pins to 1 and 0, and setup in func mode from -1.103 to +0.053 ns on its
+# own estimate (trial t1, eco-10)
+export SKIP_ECO ?= 0
 # 1 takes the detoured buffers out and repairs setup as well; 0 adds the missing port buffers and repairs
 # slew, load and hold only, which changes fewer nets and leaves the detours to the global route
 export ECO_SETUP ?= 1
@@ -167,12 +167,14 @@ export ECO_SETUP ?= 1
 export ECO_ROUTE_ON_BASE ?= 0
 # 1 removes the buffers that lie far off their net's path before the setup repair. With it, the repair of
 # signoff-3 changed 2,934 nets, and their route on the base's wires was still at 7,351 violations after ten
-# iterations (eco-6)
-export ECO_DETOUR_REMOVAL ?= 1
-# 1 routes the block globally again after the repair, before its detailed route from the guides
-export ECO_GLOBAL_ROUTE ?= 1
+# iterations (eco-6). The 1.8:1 outline has no detours of that kind, and eco-10 met setup without it
+export ECO_DETOUR_REMOVAL ?= 0
+# 1 routes the block globally again after the repair, before its detailed route from the guides. A new global
+# route moves nets that the repair did not touch (eco-8, eco-9), so the changed nets get guides from an
+# incremental global route round the others, and every other net keeps its guides
+export ECO_GLOBAL_ROUTE ?= 0
 # 1 repairs slew, load, setup and hold again on the new global route's estimate, before the detailed route
-export ECO_GRT_REPAIR ?= 1
+export ECO_GRT_REPAIR ?= 0
 # the setup margin covers the gap between the placement estimate of the repaired nets and their routed wire;
 # the iteration bound keeps the repair to about half an hour, since on route-5's final database the worst
 # slack stopped moving after about 700 iterations while the total still fell
@@ -184,8 +186,9 @@ export ECO_MAX_ITERATIONS ?= 1500
 export ECO_ROUNDS ?= 1
 # 1 puts antenna diodes in on the routed wire before the block is routed again. With the 5,992 diodes that
 # route-5 took, that route still had 14,247 violations after eight iterations, against 1,749 after seven on
-# route-5 itself (run eco-3), so antennas stay open
-export ECO_ANTENNA_DIODES ?= 0
+# route-5 itself (run eco-3). On the 1.8:1 outline the block is routed from the guides after the ECO in any
+# case, so diodes on the base's routed wire cost no route of their own
+export ECO_ANTENNA_DIODES ?= 1
 # the stock antenna rounds inside the routing stage stopped on a global-route heap underflow and lost route-5's
 # whole detailed route. The antenna stage (flow/antenna_drt.tcl) can add rounds of diodes with an incremental
 # route each, but an incremental route of the timing ECO's changes did not converge (42,105 violations after

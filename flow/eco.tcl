@@ -161,6 +161,124 @@ proc out_of_macros {} {
   return $moved
 }
 
+# Pins over their slew or load limit on the routed wire. The repair works on placement estimates of the
+# nets it looks at, and so misses nets whose routed wire is longer than their Steiner tree: on signoff-5's
+# route it took 935 slew and 152 load pins at ss to 312 and 20 (trial t1). Each net with a pin over
+# its limit on the current parasitics (extracted for every net that the repair left alone) gets a stronger
+# driver of the same cell family, by the ratio of the worst value to its limit and a quarter more; where
+# the family has none strong enough, or the driver is a macro, a buffer next to the driver takes the net.
+# Clock nets are the tree stage's and are left out.
+proc violating_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set found [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit value slack]} {
+      if {$limit <= 0} continue
+      set ratio [expr {$value / $limit}]
+      if {![dict exists $found $pin] || [dict get $found $pin] < $ratio} {
+        dict set found $pin $ratio
+      }
+    }
+  }
+  return $found
+}
+
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc family_sizes {master} {
+  if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $master -> base size]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach cell [$lib getMasters] {
+      set name [$cell getName]
+      if {[regexp "^${base}_(\\d+)\$" $name -> other] && ![dont_use $name]} {
+        lappend sizes $other
+      }
+    }
+  }
+  return [list $base $size [lsort -integer -unique $sizes]]
+}
+
+proc routed_fix {label} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set unfound 0
+  set pins [violating_pins]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$count > 0 && ![dict size $pins]} {
+    utl::error FLW 973 "$label: $count slew and load violations, but none read from the report"
+  }
+  dict for {name ratio} $pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::warn FLW 972 "$label: $name is reported over its limit but was not found"
+      incr unfound
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    # a port's pin has no instance
+    if {$iterm eq "NULL" || [catch {$iterm getInst}]} continue
+    set db_net [$iterm getNet]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} continue
+    if {![dict exists $nets $db_net] || [dict get $nets $db_net] < $ratio} {
+      dict set nets $db_net $ratio
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {net ratio} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set choice ""
+    if {![[$inst getMaster] isBlock]} {
+      lassign [family_sizes $master] base size sizes
+      if {$base ne ""} {
+        set wanted [expr {$size * $ratio * 1.25}]
+        foreach other $sizes {
+          if {$other > $size && $other >= $wanted} {
+            set choice ${base}_$other
+            break
+          }
+        }
+      }
+    }
+    if {$choice ne ""} {
+      replace_cell [sta::find_instance [$inst getName]] $choice
+      incr resized
+    } else {
+      lassign [$driver getAvgXY] ok x y
+      set core [$block getCoreArea]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax]) / 1000.0}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax]) / 1000.0}]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] -location [list $x $y] -buffer_name routed_buf
+      incr buffered
+    }
+  }
+  utl::info FLW 971 "$label: [dict size $nets] nets over a slew or load limit on the routed wire, $resized drivers resized, $buffered buffered at the driver, $unfound pins not found"
+  return [dict size $nets]
+}
+
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 set_dont_use $::env(DONT_USE_CELLS)
@@ -189,6 +307,10 @@ if {$::env(ECO_SETUP) && $::env(ECO_DETOUR_REMOVAL)} {
 }
 repair_design -cap_margin 20
 report_corners "design repaired"
+foreach round {1 2 3} {
+  if {![routed_fix "after the repair, round $round"]} break
+}
+report_corners "routed wire fixed"
 # setup is repaired in the sign-off's func mode: the flow's constraints leave scan_en and test_mode free and
 # time them at the core period, and on route-5 the worst of 9,041 failing endpoints was then a clock gate's
 # scan enable, a path that only the shift mode at 40 ns has. They are held at 0 for the setup repair only.
@@ -213,6 +335,9 @@ unset_case_analysis $mode_ports
 repair_timing -hold -hold_margin 0.05 -verbose
 if {[port_buffers "after the repair"]} {
   repair_design -cap_margin 20
+}
+foreach round {1 2 3} {
+  if {![routed_fix "after the timing repair, round $round"]} break
 }
 report_corners "timing repaired"
 
@@ -297,7 +422,8 @@ global_route -end_incremental
 
 # Antenna diodes go in on the routed wire, before it is taken up, when ECO_ANTENNA_DIODES is 1. The repair's
 # own placement of the diodes ignores the padding beside tie cells, so they are legalized again with every
-# other cell locked.
+# other cell locked. It runs inside an incremental global route, as in the global route stage's hook
+# (antenna.tcl), so that every net that gains a diode gets guides that reach it.
 if {$::env(ECO_ANTENNA_DIODES)} {
   set existing [dict create]
   foreach inst [$block getInsts] {
@@ -305,15 +431,19 @@ if {$::env(ECO_ANTENNA_DIODES)} {
       dict set existing $inst 1
     }
   }
-  set inserted [repair_antennas_plain]
+  without_trunk_rule {
+    global_route -start_incremental
+    set inserted [repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion]
+    foreach inst [dict keys $existing] {
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst [dict keys $existing] {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -allow_congestion
+  }
   utl::info FLW 958 "antenna repair on the routed wire returned $inserted"
-  foreach inst [dict keys $existing] {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst [dict keys $existing] {
-    $inst setPlacementStatus PLACED
-  }
   check_placement -verbose
 }
 
