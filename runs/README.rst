@@ -74,6 +74,7 @@ grt-27       23491bc  global route n/a        n/a          n/a        stopped  n
 antenna-1    4bbe6f7  antenna      n/a        n/a          n/a        n/a      0        n/a
 antenna-2    72006ea  global route -0.187     -1.5         0.118      0        n/a      n/a
 signoff-5    f51f038  sign-off     -1.142     -60.1        0.118      0        0        n/a
+eco-10       ffb8f7c  timing ECO   0.053      0.0          0.109 (ff) n/a      n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -216,6 +217,9 @@ database inside an incremental route; its slack and hold are the worst of both c
 that route's estimate after the diodes (``antenna-2.rst``).
 ``signoff-5`` is ``make signoff`` of a trial of the head flow on ``grt-26``'s stage; its
 hold is the worst at any corner and its DRC figure the router's (``signoff-5.rst``).
+``eco-10`` is the timing ECO's repair on ``signoff-5``'s detailed route, stopped before its
+own detailed route; its slack is the repair's own in func mode, on the extraction of the
+nets it left alone and placement estimates of the others (``eco-10.rst``).
 ``eco-4`` is the functional ECO on route-5's final database with the patch routed on the
 base's wires; its slack and hold are the sign-off command's, and its DRC figure the
 router's count, which hides 56 open trunk nets (``eco-4.rst``). ``eco-5`` is the timing ECO
