@@ -75,6 +75,7 @@ antenna-1    4bbe6f7  antenna      n/a        n/a          n/a        n/a      0
 antenna-2    72006ea  global route -0.187     -1.5         0.118      0        n/a      n/a
 signoff-5    f51f038  sign-off     -1.142     -60.1        0.118      0        0        n/a
 eco-10       ffb8f7c  timing ECO   0.053      0.0          0.109 (ff) n/a      n/a      n/a
+clock-5      21d04fb  clock tree   n/a        n/a          n/a        n/a      n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -220,6 +221,9 @@ hold is the worst at any corner and its DRC figure the router's (``signoff-5.rst
 ``eco-10`` is the timing ECO's repair on ``signoff-5``'s detailed route, stopped before its
 own detailed route; its slack is the repair's own in func mode, on the extraction of the
 nets it left alone and placement estimates of the others (``eco-10.rst``).
+``clock-5`` is two trials of the tree stage with one leaf buffer below each branch, on
+changes that were not committed; its figures are the stage's latest branch at the hubs
+(``clock-5.rst``).
 ``eco-4`` is the functional ECO on route-5's final database with the patch routed on the
 base's wires; its slack and hold are the sign-off command's, and its DRC figure the
 router's count, which hides 56 open trunk nets (``eco-4.rst``). ``eco-5`` is the timing ECO
