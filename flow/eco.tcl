@@ -55,7 +55,14 @@ proc port_buffers {label} {
     set name [$bterm getName]
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || $name in {clk pclk}} continue
-    set iterms [$net getITerms]
+    # an antenna diode on the port's net is no load: the global route stage puts them on port nets too, and
+    # counted as loads they asked for a second buffer at 119 ports of the head's route
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend iterms $iterm
+      }
+    }
     if {![llength $iterms]} continue
     set master [[[lindex $iterms 0] getInst] getMaster]
     set buffered [expr {[llength $iterms] == 1 && [regexp {__(\w*buf|dlygate|dlymetal)} [$master getName]]}]
