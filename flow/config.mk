@@ -186,9 +186,10 @@ export ECO_MAX_ITERATIONS ?= 1500
 export ECO_ROUNDS ?= 1
 # 1 puts antenna diodes in on the routed wire before the block is routed again. With the 5,992 diodes that
 # route-5 took, that route still had 14,247 violations after eight iterations, against 1,749 after seven on
-# route-5 itself (run eco-3). On the 1.8:1 outline the block is routed from the guides after the ECO in any
-# case, so diodes on the base's routed wire cost no route of their own
-export ECO_ANTENNA_DIODES ?= 1
+# route-5 itself (run eco-3). On the 1.8:1 outline, with the 3,594 diodes that the head's route took, the
+# block's route after the ECO stood at 137 violations from its 14th iteration on, each iteration taking up to
+# 20 minutes on two threads, against 5 at the 12th without the ECO (signoff-6)
+export ECO_ANTENNA_DIODES ?= 0
 # the stock antenna rounds inside the routing stage stopped on a global-route heap underflow and lost route-5's
 # whole detailed route. The antenna stage (flow/antenna_drt.tcl) can add rounds of diodes with an incremental
 # route each, but an incremental route of the timing ECO's changes did not converge (42,105 violations after
