@@ -777,10 +777,10 @@ rounds at most). Setup is repaired in func mode (``scan_en`` and ``test_mode`` a
 the repair changes are estimated from placement, and every other net keeps its extracted
 parasitics. New and resized cells are legalized with the rest locked, and the changed
 nets get guides from an incremental global route that reads every net's guides first.
-The whole block is then routed again from the guides. With ``ECO_ANTENNA_DIODES=1``
-antenna diodes go in on the routed wire first, inside an incremental global route of
-their own; on the head's route that left the block's route at 137 violations after its
-14th iteration, so it is off (``signoff-6``).
+Antenna diodes then go in on the routed wire inside an incremental global route of their
+own (``ECO_ANTENNA_DIODES=1``), and the whole block is routed again from the guides. On
+the head's route that route stalled at about 140 violations from its 13th iteration, with
+the diodes and without them (runs ``eco-11`` and ``eco-12``).
 ``ECO_ROUTE_ON_BASE=1`` tries the changed nets on the other nets' wires first, and
 ``ECO_GLOBAL_ROUTE=1`` routes the block globally again instead; on the 2:1 outline neither
 converged to a usable result (runs ``eco-3``, ``eco-6``, ``eco-8`` and ``eco-9``).

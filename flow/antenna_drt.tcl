@@ -7,7 +7,7 @@ source flow/route_patch.tcl
 # each round's diodes are routed at once and the database saved, since the stock rounds inside the routing
 # stage stopped on a global-route heap underflow (GRT-0183) and lost route-5's whole detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_antenna_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
   if {![check_antennas]} {
     break

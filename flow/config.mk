@@ -186,10 +186,10 @@ export ECO_MAX_ITERATIONS ?= 1500
 export ECO_ROUNDS ?= 1
 # 1 puts antenna diodes in on the routed wire before the block is routed again. With the 5,992 diodes that
 # route-5 took, that route still had 14,247 violations after eight iterations, against 1,749 after seven on
-# route-5 itself (run eco-3). On the 1.8:1 outline, with the 3,594 diodes that the head's route took, the
-# block's route after the ECO stood at 137 violations from its 14th iteration on, each iteration taking up to
-# 20 minutes on two threads, against 5 at the 12th without the ECO (signoff-6)
-export ECO_ANTENNA_DIODES ?= 0
+# route-5 itself (run eco-3). On the 1.8:1 outline the block's route after the ECO stalled alike with the
+# 3,594 diodes that the head's route took (137 violations at its 14th and 15th iterations, run eco-11)
+# and without them (152 and 146, run eco-12), so the diodes are not what stalls it
+export ECO_ANTENNA_DIODES ?= 1
 # the stock antenna rounds inside the routing stage stopped on a global-route heap underflow and lost route-5's
 # whole detailed route. The antenna stage (flow/antenna_drt.tcl) can add rounds of diodes with an incremental
 # route each, but an incremental route of the timing ECO's changes did not converge (42,105 violations after

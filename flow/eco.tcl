@@ -566,7 +566,9 @@ proc repair_on_global_route {} {
 # 3,318 nets) still had 42,105 violations after eight iterations (run eco-3), and such a route left clock
 # trunk nets open in run eco-4.
 set stem [file rootname $::env(ECO_OUT)]
-set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+# a report every fifth iteration, so that a route that stalls leaves a map of its violations
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+  -drc_report_iter_step 5]
 set left 1
 if {$::env(ECO_ROUTE_ON_BASE)} {
   route_patch $::env(LOG_DIR)/${stem}_drt.log {*}$route_args

@@ -558,7 +558,8 @@ flush $report
 # showed (run eco-4), so that route runs only with ECO_ROUTE_ON_BASE=1, and the block is routed from the
 # guides where it leaves violations. A pin without access point (DRT-1231) stops the router (see
 # route_patch.tcl).
-set route_args [list -output_drc $::out/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set route_args [list -output_drc $::out/eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+  -drc_report_iter_step 5]
 set left 1
 if {$::env(ECO_ROUTE_ON_BASE)} {
   route_patch $::out/detailed_route.log {*}$route_args
