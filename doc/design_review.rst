@@ -175,8 +175,15 @@ Design review
        registers: func setup at ss from -1.984 to -0.043 ns on its own estimate. Neither an
        incremental route of its changes (42,105 violations after eight iterations) nor a
        new route of the whole block from the guides (8,693 after eleven, against 128 for
-       route-5) converged, so no routed database has the repair yet (``eco-3``).
-     - ``slack`` check; the ECO stage's report; run ``eco-3``
+       route-5) converged, so no routed database has the repair yet (``eco-3``). On the
+       1.8:1 outline the repair judges each net on its placement estimate and left a third
+       of the slew pins, so every net still over its slew or load limit on the extracted
+       wire now gets a stronger driver or a buffer at its driver: on the head's route
+       setup in func mode at ss goes from -1.513 to +0.051 ns and slew and load from 1,336
+       and 185 pins to none, on the stage's estimate (``eco-10``, ``eco-11``). The block's
+       route from the guides after that repair stalls at about 140 violations from its
+       13th iteration (``eco-11``, ``eco-12``), which is open.
+     - ``slack`` check; the ECO stage's report; runs ``eco-3``, ``eco-10`` to ``eco-12``
    * - D1
      - The detailed route of ``route-2`` stalls at 1,765 violations after 14 iterations
        in a 400 x 400 um area of the solver's centre, where the work matrix's read ports
@@ -275,9 +282,13 @@ Design review
        within 0.083 ns of the mean arrival (``clock-4``). Routed, the tree of ``clock-3``
        has skew of 314, 181 and 125 ps and insertion of 3.573, 2.024 and 1.373 ns on the
        views' extraction, with the port registers within 0.101 ns (``signoff-3``), so skew
-       and insertion at ss stay open.
+       and insertion at ss stay open. On the 1.8:1 outline they are 290 ps and 3.459 ns
+       (``signoff-5``). One leaf buffer below each gate and tap, in place of the tree
+       builder's two levels, put the latest branch at 3.674 ns against 3.556 ns at the
+       tree stage, since a gate then drives two or three leaf copies up to 250 um apart
+       (``clock-5``), so it was not kept.
      - ``clocks`` check; clock report at every corner and mode; runs ``clock-1`` to
-       ``clock-4`` and ``signoff-3``
+       ``clock-5``, ``signoff-3`` and ``signoff-5``
    * - D4
      - Signal wires of two unfinished lane nets cross ``u_cov_bank0`` and ``u_cov_bank3``
        on met1 to met3 and give 147 DRC markers, 638 LVS faults and 7 shorts.
@@ -324,10 +335,15 @@ Design review
        outline, jumpers and 6,808 diodes placed inside an incremental global route took
        the estimate from 2,132 antenna nets to 338, with no estimate error and no loss
        of setup (``antenna-2``). The global route stage's hook now ends with that round:
-       8,858 diodes and 426 antenna nets left on the estimate, not yet routed in detail.
+       8,858 diodes and 426 antenna nets left on the estimate. Routed in detail, that
+       stage reached no violations at iteration 19 and left 630 antenna nets, 423 of them
+       over the side-area ratio on met3 alone (``eco-11``). The timing ECO's own diode
+       round on that routed wire put 3,594 more in, but the block's route after the ECO
+       stalls with or without them (``eco-11``, ``eco-12``), so no routed database has
+       them yet.
      - ``antenna`` and ``slack`` checks; runs ``grt-8``, ``grt-9``, ``route-5``,
-       ``eco-3``, ``eco-4``, ``signoff-3``, ``grt-19``, ``eco-8``, ``antenna-1`` and
-       ``antenna-2``
+       ``eco-3``, ``eco-4``, ``signoff-3``, ``grt-19``, ``eco-8``, ``antenna-1``,
+       ``antenna-2`` and ``eco-11``
    * - D6
      - 172,376 cells with two lanes, 4.5 times the statement of work's estimate, the
        solver alone 86,227.

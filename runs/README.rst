@@ -76,6 +76,8 @@ antenna-2    72006ea  global route -0.187     -1.5         0.118      0        n
 signoff-5    f51f038  sign-off     -1.142     -60.1        0.118      0        0        n/a
 eco-10       ffb8f7c  timing ECO   0.053      0.0          0.109 (ff) n/a      n/a      n/a
 clock-5      21d04fb  clock tree   n/a        n/a          n/a        n/a      n/a      n/a
+eco-11       fff24bb  timing ECO   0.051      0.0          0.115 (ff) n/a      137      n/a
+eco-12       fff24bb  timing ECO   n/a        n/a          n/a        n/a      146      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -224,6 +226,10 @@ nets it left alone and placement estimates of the others (``eco-10.rst``).
 ``clock-5`` is two trials of the tree stage with one leaf buffer below each branch, on
 changes that were not committed; its figures are the stage's latest branch at the hubs
 (``clock-5.rst``).
+``eco-11`` is the timing ECO on the head's detailed route; its slack is the repair's own
+in func mode, and its DRC figure the router's at iteration 14 of the block's route after
+the ECO, which stalled and was stopped. ``eco-12`` is the same without the ECO's diodes;
+its DRC figure is at iteration 14 as well (``eco-11.rst``).
 ``eco-4`` is the functional ECO on route-5's final database with the patch routed on the
 base's wires; its slack and hold are the sign-off command's, and its DRC figure the
 router's count, which hides 56 open trunk nets (``eco-4.rst``). ``eco-5`` is the timing ECO

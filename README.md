@@ -24,7 +24,8 @@ stage 5 valid flag is reset, so that a value from power-up on the solver's gated
 no longer abandons the first solve (G1). Every port stays cycle-exact against the traces
 recorded from the frozen RTL on every bench run (`make port-trace-compare` on the G1 RTL),
 and CI passed on commit `0a942c9`, which holds all four, and again on `f51f038`, the
-flow's 1.8:1 outline, and on `f839003`. The G1 RTL has been placed and
+flow's 1.8:1 outline, on `f839003`, and on `fff24bb` (`.ci/run` from an empty build
+folder and home, 6 of 6, 872 s in `scripts/ci.sh`). The G1 RTL has been placed and
 routed (`grt-21` to `grt-27`, `signoff-5`).
 
 The latest sign-off run is `signoff-5` (`runs/signoff-5.rst`), `make signoff` of commit
@@ -38,90 +39,34 @@ against -4.043 ns in `signoff-3`), slew and load at ss (937 and 152 pins), anten
 nets, no diodes in that run), the clock's skew and insertion at ss (290 ps and
 3.459 ns), recurrence stage 1 (0.670 ns against 1.0 ns) and the die-area goal with the
 outline's 1.8:1. The timing ECO, which repairs slew, load and setup on the extraction, was
-off. Its figures are in `runs/signoff.csv`.
+off in that run. Its figures are in `runs/signoff.csv`.
 
-The sign-off run before it is `signoff-3` (`runs/signoff-3.rst`), `make signoff` of
-commit `ba8839e` on the 2:1 outline and the RTL before G1: the head flow with the tree of `clock-3`, its global route stage run to
-the end (`grt-16`), a detailed route, fill and the final report. The block is **not
-signed off**. Function, gate simulation, the RTL match, equivalence, crossings, mutants,
-coverage, the `clocks` check, constraints, parasitics, power and IR drop pass, and hold
-is met at every corner. Open: setup at ss (-4.043 ns, 2,388 endpoints), slew and load
-(1,456 and 262 pins at ss), antennas (1,998 nets, no repair), one net's 20 shorts at the
-corner of `u_wgt_bank_a` that the detailed route left (LVS and DRC), the clock tree's
-skew and insertion at ss (314 ps and 3.573 ns), recurrence stage 1 (-0.154 ns against
-1.0 ns) and the die-area goal.
+Since `signoff-5` the timing ECO on extracted parasitics (`flow/eco.tcl`) is on in the
+flow (`SKIP_ECO=0`). `repair_design` judges each net on its placement estimate and left a
+third of the slew pins of `signoff-5`'s extraction, so the stage now reads the pins still
+over their limit from the timer on the extracted wire and gives each such net a stronger
+driver of its cell family, or a buffer next to its driver. On `signoff-5`'s route that
+took slew and load at ss from 935 and 152 pins to 1 and 0, and setup in func mode from
+-1.103 to +0.053 ns on the stage's own estimate (`runs/eco-10.rst`). On the head's own
+route (the global route stage with its diode round, routed in detail to no violations at
+iteration 19, 630 antenna nets) the same stage reads -1.513 ns, 1,336 slew and 185 load
+pins, and ends at +0.051 ns in func mode with 0 and 0, hold +0.115 ns at ff, 421 cells
+added and 316 changed (`eco-11`). But the block's route from the guides after the ECO
+stalled at about 140 violations from its 13th iteration, with the ECO's 3,594 diodes
+(`eco-11`) and without them (`eco-12`), so no routed database has the repair yet and
+there is no sign-off run after `signoff-5` (`runs/eco-11.rst`). A trial of one leaf
+buffer below each clock branch, in place of the tree builder's two levels, made the tree
+later, not earlier (`runs/clock-5.rst`).
 
-Where the routed block loses its setup is now measured (`runs/paths-2.rst`). The global
-route's estimate is within a fifth of the extracted load (0.98 of it in total), but the
-detailed router takes some nets a long way round the overflow that the global route
-leaves west of and below `u_wgt_bank_a`, and the worst paths run through them
-(`u_scale/net33989`, 4.6 mm routed for 1.6 mm of guide). Most of the nets that
-`make macro-side` finds across a macro are buffer chains whose first driver already lies
-there. Two fixes from these readings were tried and taken out again: a region adjustment
-over the slots between macros corrupted the global router's resources (`grt-17`), and
-buffers moved to the macros' edges before every legalization raised the global overflow
-four to twenty times (`grt-18`).
-
-The timing ECO on extracted parasitics (`flow/eco.tcl`) takes signoff-3 from -4.272 to
--0.191 ns on its own estimate. Routed on the base's wires its 2,934 changed nets stalled
-at 7,351 violations (`eco-6`), but with the whole block routed globally and in detail
-again they reached zero at iteration 21 (`eco-8`). That new global route, however, sent
-other nets round the same overflow after the repair had run: `net42309` has 8,121 um of
-wire for 1.5 mm between its pins, and the routed block reads -6.842 ns on the flow's
-constraints against -2.97 ns before the ECO, so the stage stays off (`SKIP_ECO=1`). Repair
-on that new global route's own estimate (`ECO_GRT_REPAIR`) took it only from -4.648 to
--3.790 ns (`eco-9`), so a whole new global route after the repair is not the way to close
-setup either.
-Run `signoff-4`, `make signoff` on that ECO's database (a trial with signoff-3's RTL),
-gives SIGNOFF FAIL: the route is clean, and LVS and the routing check pass for the first
-time on the head flow, but setup at ss reads -9.729 ns (2,097 endpoints), one scan path
-misses hold at ff by 0.87 ps, and gate simulation from random state fails at seed 2 with
-the pivot flag of an abandoned first solve, which is G1 on that RTL
-(`runs/signoff-4.rst`). Antenna diodes in the global route's
-hook after the jumpers went in at 10,106 and stopped the stage, because their nets had no
-global route (`grt-19`).
-
-The cause of the detours is now removed at the floorplan (`runs/grt-23.rst`). With the G1
-RTL the head flow's global route overflowed by 5,323 tracks (`grt-21`), against 106 with
-the RTL before it: the line at the weight pair's west end, which everything that runs
-east and west must cross in the two channels round the pair, was at its limit, and one
-reset's change of placement tipped it. A wider pair slot with critical nets first
-(`grt-22`) and a density cap at the lower channel's mouth alone (`grt-24`) made it worse.
-At a 1.8:1 outline of the same area the channels are 398 um tall instead of 349 and 343,
-and with the cap the main route ended at round 21 with no overflow, 14 % less wire and
--1.731 ns on the routed estimate before the stage's setup repair, against -5.011 ns
-(`grt-26`). That stage ran to its end in 45 min instead of 2 h 54 min and left setup at
-ss at +0.389 ns on the flow's constraints, hold 76 ps short at ff and 1,943 antenna nets,
-all on the global route's estimate. Its detailed route (`make signoff` of `f51f038`, on
-12 threads) reached no violations at iteration 21 with 9.66 m of wire; the rest of that
-sign-off had not run when these figures were written. The flow's outline is now 1.8:1
-(commit `f51f038`), which is short of the statement of work's "about twice as wide as
-tall" and is listed as open. The tree hook's repair had chosen a
-probe cell that reaches met5, which stopped `grt-20`; the placement and tree hooks now
-set the platform's dont-use list before they repair.
-
-One antenna round on the routed wire of `signoff-4` put 7,671 diodes in for 2,210 nets,
-and the incremental detailed route after them reached no violations in 23 iterations
-(3 h 51 min on 8 threads), leaving 372 antenna nets (`runs/antenna-1.rst`). Its timing
-was not measured, and the flow keeps the round off until a routed base of the new
-outline exists. On a global route of `grt-26`, 1,309 jumpers and 6,808 diodes placed
-inside an incremental route took the estimate from 2,132 antenna nets to 338 with no
-loss of setup and no error (`runs/antenna-2.rst`). That round is now the end of the
-global route stage's hook (`GRT_ANTENNA_DIODES=1`, commit `a4ee7f3`), so that the detailed
-route routes the diodes with everything else. With it the stage put 8,858 diodes in and
-left 426 antenna nets and +0.445 ns of setup at ss on the estimate; it has not been
-routed in detail.
-
-The functional ECO (`eco-4`) adds 95 cells and moves none on route-5, and its netlist is
-proved equal to the base's with the enable held at 0 in func and shift mode. Its ports
-match the frozen RTL's traces on 11 of 12 runs (`registers` writes the new bit) and the
-ECO RTL's traces on all 13, floor cases included. Gate simulation from random initial
-state found G1, now fixed in the RTL. The ECO now also feeds the enable to its copy in the
-solver through a `buf_4` every 400 um (3 on signoff-3's base), since its flop drove
-468.8 fF with 6 ns of slew on route-5. The plain SDC of the views is now written for each
-mode and corner, each in a session with that corner alone, and on signoff-3's views every
-port's slack agrees with the sign-off SDC to 0.1 ps (the single file of each mode was up
-to 10.1 ps off), as on every corner and mode of `signoff-4`'s views (36 of 36).
+Earlier rounds, each in its run record: `signoff-3` (`make signoff` on the 2:1 outline,
+-4.043 ns through detoured nets), `paths-2` (where the routed block lost its setup),
+`eco-6`, `eco-8` and `eco-9` (the timing ECO with a new global route, which detoured other
+nets), `signoff-4` (sign-off of that ECO, with G1 found in gate simulation), `grt-21` to
+`grt-27` (the cause of the detours at the weight pair and the 1.8:1 outline), `antenna-1`
+and `antenna-2` (diodes on the routed wire and in the global route stage), and `eco-4`
+(the functional ECO on route-5: 95 cells added, none moved, proved equal to the base with
+the enable held at 0 in func and shift mode, ports matching the ECO RTL's traces on all
+13 runs; its route on the base's wires left clock trunk nets open).
 
 The runs that led here:
 
@@ -151,9 +96,10 @@ The runs that led here:
 - `eco-3` and `eco-5` are the timing ECO with and without setup repair, `grt-15` and
   `grt-16` the global route stage's repair in func mode, `eco-4` the functional ECO on
   route-5, and `paths-1` the worst paths of route-5 by wire.
-- `paths-2`, `grt-17` to `grt-19`, `eco-6` and `eco-8` are the last round's readings and
-  trials, and `grt-21` to `grt-27`, `eco-9`, `antenna-1` and `antenna-2` this round's,
-  described above.
+- `paths-2`, `grt-17` to `grt-19`, `eco-6` and `eco-8` are an earlier round's readings and
+  trials, and `grt-21` to `grt-27`, `eco-9`, `antenna-1` and `antenna-2` the round's that
+  led to `signoff-5`.
+- `eco-10` to `eco-12` and `clock-5` are this round's, described above.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -196,7 +142,9 @@ route in all three attempts (`runs/outline-3.rst`), and the outline's 1.8:1 agai
 2:1 (`runs/grt-23.rst`); setup at ss (-1.142 ns), slew and load (937 and 152 pins at ss,
 two scan ports without a buffer); antennas (1,967 nets in `signoff-5`, whose stage had no
 diodes); recurrence stage 1 (0.670 ns against 1.0 ns); the clock tree's skew and
-insertion at ss (290 ps and 3.459 ns); the functional ECO on the head base (`eco-4` ran
+insertion at ss (290 ps and 3.459 ns); the block's route after the timing ECO, which
+stalls at about 140 violations (`eco-11`, `eco-12`), so that the ECO's repair of setup,
+slew and load has no routed database yet; the functional ECO on the head base (`eco-4` ran
 on route-5, where its route on the base's wires left clock trunk nets open and gate
 simulation found G1), its views and its sign-off; release 1.0, which the release bars
 refuse on the open sign-off items (`runs/release-1.rst`, SIGNOFF FAIL). The review
@@ -217,8 +165,8 @@ it, `signoff run --early` on the placed database, and the check's fault target
 (commit `f839003`, with the flow's default of 6 threads, beside a detailed route). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew, insertion, clock-pin
 slew and port-register arrival by corner and mode, `make grt` the global route with its repair, `make route` the detailed route, the timing
-ECO on extracted parasitics (with `SKIP_ECO=0`, which routes the block again and converged, but
-left setup worse) and the antenna stage, `make final` the fill and the GDS, `make views` the
+ECO on extracted parasitics (on by default; its route of the block after the repair
+stalls on the head, `eco-11`) and the antenna stage, `make final` the fill and the GDS, `make views` the
 hand-off views (checked by `make views-sdc-check` and `make pin-check`), and `make signoff` all of it followed by the `signoff` command and the
 project's own checks. `make scan-shift` and `make port-trace-compare` run the project's
 other own checks, `make apb-fault` shows the testbench's APB protocol checks failing on
