@@ -161,8 +161,8 @@ It runs the model's tests, `signoff run signoff/seatbf.toml --only
 lock,design,bench,mutants,coverage`, the four-state check (`make xprop`), synthesis
 and the fast global placement (`make ci-place`) with the floorplan and scan check on
 it, `signoff run --early` on the placed database, and the check's fault target
-(`make check-floorplan-fault`). It took 1339 s from an empty build folder
-(commit `f839003`, with the flow's default of 6 threads, beside a detailed route). `make place` runs the full timing-driven placement with its setup
+(`make check-floorplan-fault`). It took 872 s from an empty build folder
+(commit `fff24bb`, with the flow's default of 6 threads, beside a detailed route). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew, insertion, clock-pin
 slew and port-register arrival by corner and mode, `make grt` the global route with its repair, `make route` the detailed route, the timing
 ECO on extracted parasitics (on by default; its route of the block after the repair
