@@ -358,11 +358,26 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# new and changed buffers go to their wire's side of each macro first: in eco-5 two rebuffered long-wire
-# nets were routed across u_cov_bank0 and u_cov_bank1 and left 206 shorts
+# new buffers go to their wire's side of each macro first: in eco-5 two rebuffered long-wire nets were
+# routed across u_cov_bank0 and u_cov_bank1 and left 206 shorts. A resized cell keeps its place, since the
+# size was chosen for its wire there: in eco-10 the move took the resized place34204 677 um from above
+# u_wgt_bank_a to below it, away from its driver on lane0_value[14], and in eco-11 the block's route
+# stalled with shorts against u_wgt_bank_a on lane0_value[6], [7], [12] and [14] and against u_wgt_bank_b
+# on net20270
+set resized_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend resized_cells $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
 source flow/macro_side.tcl
 macro_side::move
 macro_side::move
+foreach inst $resized_cells {
+  $inst setPlacementStatus PLACED
+}
 utl::info FLW 956 "[out_of_macros] new or changed cells set down outside the macros"
 source flow/padding.tcl
 detailed_placement
