@@ -60,9 +60,33 @@ changes or the incremental global route that gives their nets guides are. The ro
 wrote no report of where the violations lie before it was stopped; the route stages now
 write one every fifth iteration (commit c8876a7).
 
-The ECO's changes were looked at on the trial of ``eco-10``, which made the same kind of
-change on ``signoff-5``'s route (386 cells added, 279 resized): 49 of the new cells and
-21 of the resized ones lie within 20 um of a macro, and no 50 um tile holds more than six
-of either, so no cluster of changed cells shows where the route stalls.
+Where it stalls
+---------------
+
+A repeat of ``eco-11`` with a report every fifth iteration (build folder ``r8``, commit
+c8876a7, the same stage inputs and 12 threads) gave the same counts to iteration 11
+(129,348 to 183), and was stopped there. Its report after iteration 10 holds 279
+violations: 141 between nets of the solver's centre (the stage's own route had 40 there at
+that iteration, and went on to none), 27 elsewhere, and 111 against the two weight banks, 87 against
+``u_wgt_bank_a`` on ``lane0_value[6]``, ``[7]``, ``[12]`` and ``[14]`` (x 2100 to 2150 um,
+at the macro's top and bottom edges) and 24 against ``u_wgt_bank_b`` on ``net20270``.
+The stage's own route had one such marker at iteration 10 (``clk_trunk_81`` beside
+``u_wgt_bank_a``).
+
+The same nets were read in the ECO trial of ``eco-10``, which made the same change on
+``signoff-5``'s route. There ``lane0_value[14]`` runs from
+``u_lane0/g_final[0].g_used.out_value[14]`` at y 1493 um, above ``u_wgt_bank_a``, to the
+buffer ``place34204``. The repair resized that buffer from ``buf_6`` to ``clkbuf_8``, and
+the move of new and changed buffers to their wire's side of each macro (``macro_side``)
+then took it from beside its driver at y 1485 um to y 808 um, below the macro: the net
+now crosses the 416 um tall SRAM, which blocks met1 to met3. Of the cells that the trial
+added or resized, 49 and 21 lie within 20 um of a macro, and no 50 um tile holds more
+than six of either, so the moved cells are few but their nets cross macros.
+
+The stage now keeps every resized cell where it is and moves only new buffers (commit
+b7e5523). Two runs on the head's route were started to try it, and did not end before
+this record was written: the head with that change (build folder ``r10``), and, before it,
+``ECO_GLOBAL_ROUTE=1`` on commit 7c19d4c, which routes the whole block globally again
+after the ECO (build folder ``r9``).
 
 Not run: extraction and sign-off of a database routed after the ECO.
