@@ -775,8 +775,10 @@ buffer next to its driver where the family has none or the driver is a macro (th
 rounds at most). Setup is repaired in func mode (``scan_en`` and ``test_mode`` at 0) with
 1.0 ns more uncertainty at the stage 1 registers, and hold with both free. The nets that
 the repair changes are estimated from placement, and every other net keeps its extracted
-parasitics. New and resized cells are legalized with the rest locked, and the changed
-nets get guides from an incremental global route that reads every net's guides first.
+parasitics. New buffers are moved to their wire's side of each macro, while a resized
+cell keeps its place, since moving one across a macro made its nets cross it (``eco-11``).
+New and resized cells are legalized with the rest locked, and the changed nets get guides
+from an incremental global route that reads every net's guides first.
 Antenna diodes then go in on the routed wire inside an incremental global route of their
 own (``ECO_ANTENNA_DIODES=1``), and the whole block is routed again from the guides. On
 the head's route that route stalled at about 140 violations from its 13th iteration, with

@@ -54,7 +54,11 @@ pins, and ends at +0.051 ns in func mode with 0 and 0, hold +0.115 ns at ff, 421
 added and 316 changed (`eco-11`). But the block's route from the guides after the ECO
 stalled at about 140 violations from its 13th iteration, with the ECO's 3,594 diodes
 (`eco-11`) and without them (`eco-12`), so no routed database has the repair yet and
-there is no sign-off run after `signoff-5` (`runs/eco-11.rst`). A trial of one leaf
+there is no sign-off run after `signoff-5` (`runs/eco-11.rst`). A repeat with a report
+every fifth iteration put a third of the violations at iteration 10 against the two
+weight banks, on nets whose buffer the repair had resized and the stage had then moved
+across a macro, away from its driver. The stage now keeps resized cells in place (commit
+`b7e5523`); the route of that change had not ended when these figures were written. A trial of one leaf
 buffer below each clock branch, in place of the tree builder's two levels, made the tree
 later, not earlier (`runs/clock-5.rst`).
 
@@ -144,7 +148,8 @@ two scan ports without a buffer); antennas (1,967 nets in `signoff-5`, whose sta
 diodes); recurrence stage 1 (0.670 ns against 1.0 ns); the clock tree's skew and
 insertion at ss (290 ps and 3.459 ns); the block's route after the timing ECO, which
 stalls at about 140 violations (`eco-11`, `eco-12`), so that the ECO's repair of setup,
-slew and load has no routed database yet; the functional ECO on the head base (`eco-4` ran
+slew and load has no routed database yet (the stage's fix for the cause found, resized
+buffers moved across macros, is not yet routed); the functional ECO on the head base (`eco-4` ran
 on route-5, where its route on the base's wires left clock trunk nets open and gate
 simulation found G1), its views and its sign-off; release 1.0, which the release bars
 refuse on the open sign-off items (`runs/release-1.rst`, SIGNOFF FAIL). The review
