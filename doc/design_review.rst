@@ -182,7 +182,10 @@ Design review
        setup in func mode at ss goes from -1.513 to +0.051 ns and slew and load from 1,336
        and 185 pins to none, on the stage's estimate (``eco-10``, ``eco-11``). The block's
        route from the guides after that repair stalls at about 140 violations from its
-       13th iteration (``eco-11``, ``eco-12``), which is open.
+       13th iteration (``eco-11``, ``eco-12``), a third of them, at iteration 10, against
+       the two weight banks on nets whose resized buffer the stage had moved across a
+       macro. Resized cells now keep their place; that route has not been run to its
+       end, so the item is open.
      - ``slack`` check; the ECO stage's report; runs ``eco-3``, ``eco-10`` to ``eco-12``
    * - D1
      - The detailed route of ``route-2`` stalls at 1,765 violations after 14 iterations
