@@ -84,9 +84,10 @@ added or resized, 49 and 21 lie within 20 um of a macro, and no 50 um tile holds
 than six of either, so the moved cells are few but their nets cross macros.
 
 The stage now keeps every resized cell where it is and moves only new buffers (commit
-b7e5523). Two runs on the head's route were started to try it, and did not end before
-this record was written: the head with that change (build folder ``r10``), and, before it,
-``ECO_GLOBAL_ROUTE=1`` on commit 7c19d4c, which routes the whole block globally again
-after the ECO (build folder ``r9``).
+b7e5523). A run of the head with that change on the head's route was started (build
+folder ``r10``) and had not ended when this record was written. A run of
+``ECO_GLOBAL_ROUTE=1`` on commit 7c19d4c, which would route the whole block globally
+again after the ECO without that change, was started before it and stopped in its
+extraction, to leave the machine to ``r10``.
 
 Not run: extraction and sign-off of a database routed after the ECO.
