@@ -1,5 +1,5 @@
-eco-11 and eco-12: the timing ECO on the head's route, and the block's route after it
-=====================================================================================
+eco-11 to eco-13: the timing ECO on the head's route, and the block's route after it
+====================================================================================
 
 ``eco-11`` is ``make signoff`` of commit fff24bb in build folder ``r6``, on the global
 route stage of commit a4ee7f3, whose stage inputs equal the head's (the stage with the
@@ -84,8 +84,19 @@ added or resized, 49 and 21 lie within 20 um of a macro, and no 50 um tile holds
 than six of either, so the moved cells are few but their nets cross macros.
 
 The stage now keeps every resized cell where it is and moves only new buffers (commit
-b7e5523). A run of the head with that change on the head's route was started (build
-folder ``r10``) and had not ended when this record was written. A run of
+b7e5523). Its run on the head's route, ``eco-13`` (build folder ``r10``, 12 threads), moved
+59 new buffers (``eco-11``: 75) and put 3,559 diodes in. Its route after the ECO, as far as
+it had come when this record was written:
+
+========= ======= ====== ====== ====== ===== ===== ===== ===== ===== =====
+iteration 0       1      2      3      4     5     6     7     8     9
+========= ======= ====== ====== ====== ===== ===== ===== ===== ===== =====
+``eco-13`` 130,534 73,915 68,980 18,521 5,079 2,031 1,167 767   508   386
+========= ======= ====== ====== ====== ===== ===== ===== ===== ===== =====
+
+After iteration 5 none of its 2,031 violations lies against a macro, where ``eco-11``'s
+repeat had 147 of 2,297 against the two weight banks on the same five nets. Whether the
+route ends clean was not known when this record was written. A run of
 ``ECO_GLOBAL_ROUTE=1`` on commit 7c19d4c, which would route the whole block globally
 again after the ECO without that change, was started before it and stopped in its
 extraction, to leave the machine to ``r10``.

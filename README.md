@@ -58,7 +58,9 @@ there is no sign-off run after `signoff-5` (`runs/eco-11.rst`). A repeat with a 
 every fifth iteration put a third of the violations at iteration 10 against the two
 weight banks, on nets whose buffer the repair had resized and the stage had then moved
 across a macro, away from its driver. The stage now keeps resized cells in place (commit
-`b7e5523`); the route of that change had not ended when these figures were written. A trial of one leaf
+`b7e5523`). The route of that change (`eco-13`) had no violation against a macro at
+iteration 5 and 386 violations in all at iteration 9, against 534 in `eco-11`; it had not
+ended when these figures were written. A trial of one leaf
 buffer below each clock branch, in place of the tree builder's two levels, made the tree
 later, not earlier (`runs/clock-5.rst`).
 
@@ -103,7 +105,7 @@ The runs that led here:
 - `paths-2`, `grt-17` to `grt-19`, `eco-6` and `eco-8` are an earlier round's readings and
   trials, and `grt-21` to `grt-27`, `eco-9`, `antenna-1` and `antenna-2` the round's that
   led to `signoff-5`.
-- `eco-10` to `eco-12` and `clock-5` are this round's, described above.
+- `eco-10` to `eco-13` and `clock-5` are this round's, described above.
 
 | target | specification | measured | run |
 |---|---|---|---|
