@@ -184,9 +184,9 @@ Design review
        route from the guides after that repair stalls at about 140 violations from its
        13th iteration (``eco-11``, ``eco-12``), a third of them, at iteration 10, against
        the two weight banks on nets whose resized buffer the stage had moved across a
-       macro. Resized cells now keep their place, and that route had no violation against
-       a macro at iteration 5 (``eco-13``); it has not been read to its end, so the item
-       is open.
+       macro. With resized cells kept in place that route reached no violations at
+       iteration 14 (``eco-13``), but the stage stopped on nets left without wire before
+       it saved the database, so the item is open.
      - ``slack`` check; the ECO stage's report; runs ``eco-3``, ``eco-10`` to ``eco-13``
    * - D1
      - The detailed route of ``route-2`` stalls at 1,765 violations after 14 iterations

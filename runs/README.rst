@@ -78,7 +78,7 @@ eco-10       ffb8f7c  timing ECO   0.053      0.0          0.109 (ff) n/a      n
 clock-5      21d04fb  clock tree   n/a        n/a          n/a        n/a      n/a      n/a
 eco-11       fff24bb  timing ECO   0.051      0.0          0.115 (ff) n/a      137      n/a
 eco-12       fff24bb  timing ECO   n/a        n/a          n/a        n/a      146      n/a
-eco-13       b7e5523  timing ECO   0.051      0.0          0.115 (ff) n/a      386      n/a
+eco-13       b7e5523  timing ECO   0.051      0.0          0.115 (ff) n/a      0        n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -231,8 +231,8 @@ changes that were not committed; its figures are the stage's latest branch at th
 in func mode, and its DRC figure the router's at iteration 14 of the block's route after
 the ECO, which stalled and was stopped. ``eco-12`` is the same without the ECO's diodes;
 its DRC figure is at iteration 14 as well. ``eco-13`` is the same stage with resized cells
-kept in place; its DRC figure is the router's at iteration 9, the last one read
-(``eco-11.rst``).
+kept in place; its DRC figure is the router's at iteration 14, after which the stage
+stopped on nets without wire and lost the route (``eco-11.rst``).
 ``eco-4`` is the functional ECO on route-5's final database with the patch routed on the
 base's wires; its slack and hold are the sign-off command's, and its DRC figure the
 router's count, which hides 56 open trunk nets (``eco-4.rst``). ``eco-5`` is the timing ECO

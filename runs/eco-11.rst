@@ -85,20 +85,24 @@ than six of either, so the moved cells are few but their nets cross macros.
 
 The stage now keeps every resized cell where it is and moves only new buffers (commit
 b7e5523). Its run on the head's route, ``eco-13`` (build folder ``r10``, 12 threads), moved
-59 new buffers (``eco-11``: 75) and put 3,559 diodes in. Its route after the ECO, as far as
-it had come when this record was written:
+59 new buffers (``eco-11``: 75) and put 3,559 diodes in. Its route after the ECO:
 
-========= ======= ====== ====== ====== ===== ===== ===== ===== ===== =====
-iteration 0       1      2      3      4     5     6     7     8     9
-========= ======= ====== ====== ====== ===== ===== ===== ===== ===== =====
-``eco-13`` 130,534 73,915 68,980 18,521 5,079 2,031 1,167 767   508   386
-========= ======= ====== ====== ====== ===== ===== ===== ===== ===== =====
+========= ======= ====== ====== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+iteration 0       1      2      3      4     5     6     7     8     9     10    11    12    13    14
+========= ======= ====== ====== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+``eco-13`` 130,534 73,915 68,980 18,521 5,079 2,031 1,167 767   508   386   112   16    6     6     0
+========= ======= ====== ====== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 After iteration 5 none of its 2,031 violations lies against a macro, where ``eco-11``'s
-repeat had 147 of 2,297 against the two weight banks on the same five nets. Whether the
-route ends clean was not known when this record was written. A run of
-``ECO_GLOBAL_ROUTE=1`` on commit 7c19d4c, which would route the whole block globally
-again after the ECO without that change, was started before it and stopped in its
-extraction, to leave the machine to ``r10``.
+repeat had 147 of 2,297 against the two weight banks on the same five nets. The route
+reached no violations at iteration 14, in 46 min 34 s, so keeping resized cells in place
+removed the stall.
+
+The stage then stopped on its own check: ``design_is_routed`` found nets without wire
+(FLW-0952), which nets was not printed, and the error came before the database was
+written, so the route was lost. The stage now writes the database first, names the nets
+without wire, and routes them once more on the others' wires before the check (commit
+00a6ea4). ``make signoff`` of that commit was started again in the same build folder
+when this record was written.
 
 Not run: extraction and sign-off of a database routed after the ECO.

@@ -58,9 +58,11 @@ there is no sign-off run after `signoff-5` (`runs/eco-11.rst`). A repeat with a 
 every fifth iteration put a third of the violations at iteration 10 against the two
 weight banks, on nets whose buffer the repair had resized and the stage had then moved
 across a macro, away from its driver. The stage now keeps resized cells in place (commit
-`b7e5523`). The route of that change (`eco-13`) had no violation against a macro at
-iteration 5 and 386 violations in all at iteration 9, against 534 in `eco-11`; it had not
-ended when these figures were written. A trial of one leaf
+`b7e5523`). With that change the route after the ECO had no violation against a macro
+at iteration 5 and reached no violations at iteration 14 in 47 min (`eco-13`), but the
+stage then stopped on nets left without wire before it wrote the database. It now saves
+the database, names those nets and routes them again (commit `00a6ea4`), and `make
+signoff` of that commit was running when these figures were written. A trial of one leaf
 buffer below each clock branch, in place of the tree builder's two levels, made the tree
 later, not earlier (`runs/clock-5.rst`).
 
@@ -150,8 +152,8 @@ two scan ports without a buffer); antennas (1,967 nets in `signoff-5`, whose sta
 diodes); recurrence stage 1 (0.670 ns against 1.0 ns); the clock tree's skew and
 insertion at ss (290 ps and 3.459 ns); the block's route after the timing ECO, which
 stalls at about 140 violations (`eco-11`, `eco-12`), so that the ECO's repair of setup,
-slew and load has no routed database yet (the stage's fix for the cause found, resized
-buffers moved across macros, is not yet routed); the functional ECO on the head base (`eco-4` ran
+slew and load has no routed database yet (with resized cells kept in place the route
+converged in `eco-13`, but the stage stopped on nets left without wire); the functional ECO on the head base (`eco-4` ran
 on route-5, where its route on the base's wires left clock trunk nets open and gate
 simulation found G1), its views and its sign-off; release 1.0, which the release bars
 refuse on the open sign-off items (`runs/release-1.rst`, SIGNOFF FAIL). The review
