@@ -428,7 +428,7 @@ VERIF_THREADS ?= 2
 SCAN_ODB ?= $(VERIF)/3_place.odb
 XPROP_COMMIT ?=
 TRACE_NETLIST ?=
-.PHONY: scan-shift scan-shift-fault xprop xprop-fault port-trace port-trace-compare apb-fault
+.PHONY: scan-shift scan-shift-fault xprop xprop-fault xprop-solve-fault port-trace port-trace-compare apb-fault
 
 # the flow may rerun placement, so the checks read their own copy of the database
 scan-shift:
@@ -452,6 +452,14 @@ xprop-fault:
 	  > $(VERIF)/xprop_fault.log 2>&1
 	grep -m1 "^XPROP FAIL .*apb_pready x" $(VERIF)/xprop_fault.log
 	@echo "xprop-fault: the missing APB reset was caught"
+
+# the solve pass with CTRL.SOLVE_EN left clear completes no solve, so its SOLVE_COUNT check must fail
+xprop-solve-fault:
+	@mkdir -p $(VERIF)
+	! scripts/xprop --build $(VERIF)/xprop_solve_fault --solve --no-enable $(if $(XPROP_COMMIT),--commit $(XPROP_COMMIT)) \
+	  > $(VERIF)/xprop_solve_fault.log 2>&1
+	grep -m1 "^XPROP FAIL .*SOLVE_COUNT 00000000 after the gap" $(VERIF)/xprop_solve_fault.log
+	@echo "xprop-solve-fault: the gap without solves was caught"
 
 # the bench's apb protocol checks against masters that break the protocol, and a case without back-to-back transfers
 apb-fault:

@@ -198,13 +198,18 @@ module xprop_tb;
     logic [31:0] data;
     bit error;
     for (int a = 0; a < 256; a++) apb_transfer(1, 12'h400 + 12'(4 * a), $urandom, data, error);
-    apb_transfer(1, 12'h004, 32'h1, data, error);
+    // +no_enable leaves CTRL.SOLVE_EN clear, so no solve runs and the count check below must fail
+    if (!$test$plusargs("no_enable")) apb_transfer(1, 12'h004, 32'h1, data, error);
     wait (snap_count % 64 == 0);
     wait (snap_count % 64 == 1);
     wait (snap_count % 64 == 0);
     wait (snap_count % 64 == 8);
     apb_transfer(0, 12'h024, 0, data, error);
     solves = data;
+    // one gap runs three slots, and every bin's covariance here is loaded by DIAG_LOAD, so all three
+    // solves complete: SOLVE_COUNT holds 3 completed and 0 abandoned (interface manual, SOLVE_COUNT)
+    if (unknown(64'(data)) || data !== 32'h00000003)
+      miss($sformatf("SOLVE_COUNT %h after the gap, 00000003 expected", data));
   endtask
 
   initial begin
