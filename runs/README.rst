@@ -81,6 +81,9 @@ eco-12       fff24bb  timing ECO   n/a        n/a          n/a        n/a      1
 eco-13       b7e5523  timing ECO   0.051      0.0          0.115 (ff) n/a      0        n/a
 reset-1      0349559  bench        n/a        n/a          n/a        n/a      n/a      n/a
 grt-28       c921c1b  global route -0.129      n/a          0.122      0        n/a      n/a
+signoff-6    ddfdf89  sign-off     -1.560     -311.1       0.101      0        1        1.32
+eco-14       ddfdf89  timing ECO   0.051      0.0          0.126 (ff) n/a      n/a      n/a
+eco-15       c77ba53  ECO layout   n/a        n/a          n/a        n/a      n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -253,3 +256,10 @@ not a layout run and has no figures in the table (``reset-1.rst``).
 ``grt-28`` is the global route stage of the RTL of c921c1b on the head flow, which stopped
 on GRT-0045 in its diode round after 2 h 11 min, and again after 1 h 41 min without the
 stock repair; its figures are those of the first attempt's last repairs (``grt-28.rst``).
+``signoff-6`` is the layout of the RTL of c921c1b: ``make signoff`` of commit ddfdf89 to
+the detailed route, then the rest without the timing ECO on a copy of that folder at commit
+c77ba53; its hold is the worst at any corner and its DRC figure the router's one met1
+short (``signoff-6.rst``). ``eco-14`` is the timing ECO's repair on the same route, whose
+route after the repair was stopped; its slack is the repair's own figure on the
+extraction in func mode (``eco-14.rst``). ``eco-15`` is the functional ECO on
+``signoff-6``'s base, stopped in its route after the patch (``eco-15.rst``).

@@ -7,11 +7,11 @@ vectors in the transceiver's ramp-reset gap, beamforms every snapshot, and turns
 slow-time beam signal into a six-zone map of adults and infants. It is one flat hard
 block in sky130hd at 80 MHz with ten SRAM macros.
 
-![routed layout](runs/signoff-5.png)
+![routed layout](runs/signoff-6.png)
 
-The picture is the signal wire of run `signoff-5`'s final database over the met1 to met4
-track of each 20 um tile (`make route-image`, peak 67 %), with the ten SRAMs in grey. It
-is the G1 RTL on the 1.8:1 outline, routed at commit `f51f038`.
+The picture is the signal wire of run `signoff-6`'s final database over the met1 to met4
+track of each 20 um tile (`make route-image`, peak 64 %), with the ten SRAMs in grey. It
+is the RTL of commit `c921c1b` on the 1.8:1 outline, routed by the flow of commit `ddfdf89`.
 
 ## Status
 
@@ -40,83 +40,83 @@ The mends are laid out by a new layout from synthesis, not by an ECO, so no ECO 
 or metal change was written for them. The functional ECO's patch in `eco/` was only
 regenerated for the new line numbers, with the same hunks.
 
-No layout of commit `c921c1b` has been signed off yet, and none has passed the global
-route stage. The stage stopped twice on GRT-0045 in its diode round, where the router
-lost its routes at the start of an incremental route: after 2 h 11 min on the head flow,
-and after 1 h 41 min without the stock setup repair of every endpoint (`runs/grt-28.rst`).
-The cause was not found. The diode round is now off, as it was in `signoff-5`, and the
-stock repair stays skipped, since the timing ECO on the extracted route repeats it. Until then, the latest sign-off
-run is `signoff-5` (`runs/signoff-5.rst`), `make signoff` of commit `f51f038` on the RTL
-before these two mends, and the figures in the table below are that run's. Its verdict
-is SIGNOFF FAIL: setup at ss (-1.142 ns, 293 endpoints, TNS -60.1 ns), slew and load at
-ss (937 and 152 pins), antennas (1,967 nets, no diodes in that run), the clock's skew
-and insertion at ss (290 ps and 3.459 ns), recurrence stage 1 (0.670 ns against 1.0 ns)
-and the die-area goal with the outline's 1.8:1. Gate simulation passed 24 of 24 and hold
-was met at every corner (+0.118 ns). Since that run the flow runs the timing ECO on
-extracted parasitics (`flow/eco.tcl`), which took `signoff-5`'s route from -1.103 to
-+0.053 ns in func mode and from 935 and 152 slew and load pins to 1 and 0 on its own
-estimate (`runs/eco-10.rst`), keeps resized cells in place so that the block's route
-after it converges (`eco-13`), and routes again any net that the route leaves without
-wire (`runs/eco-11.rst`). A trial of one leaf buffer below each clock branch made the
-tree later (`runs/clock-5.rst`).
+The RTL of commit `c921c1b` has been laid out from synthesis and run through the
+sign-off command in run `signoff-6` (`runs/signoff-6.rst`): `make signoff` of commit
+`ddfdf89` to the detailed route, then fill, the final report, the views and the sign-off
+of commit `c77ba53` on a copy of that build folder, without the timing ECO
+(`SKIP_ECO=1`). The figures in the table below are that run's. Its verdict is
+SIGNOFF FAIL: setup at ss in func mode (-1.560 ns, 1,167 endpoints, TNS -311.1 ns), slew
+and load at ss (919 and 168 pins), at tt (68 and 19) and at ff (51 and 15), one met1
+short that the detailed route left (LVS and the routing check), antennas (1,895 nets),
+and the checks listed below; the committed views in `views/base` are this run's.
+Gate simulation of the final netlist from random state passed 24 of 24, the port traces
+of the final netlist 12 of 12, and hold was met at every corner (+0.101 ns, shift mode at
+ff). The global route stage took 1 h 35 min with no overflow, and the detailed route
+1 h 48 min on 12 threads to one violation after 25 iterations.
+
+The timing ECO on the same route (`runs/eco-14.rst`) repaired func mode at ss from
+-1.516 to +0.051 ns and every slew and load pin on its extraction, and put 8,681 antenna
+diodes in; the block's route after it was stopped in its third iteration to free memory
+for the sign-off, so no routed database has the repair yet. The functional ECO on
+`signoff-6`'s base (`runs/eco-15.rst`) was stopped in its route after the patch for the
+same reason, so the ECO revision of this RTL has no layout, views or sign-off yet.
 
 Each earlier round has its run record in `runs/`, listed with its cause and result in
 `runs/README.rst`: the outlines (`outline-3`, `grt-21` to `grt-27`), the clock trunk
 (`clock-1` to `clock-5`), the route's reserve and its clock nets (`route-2` to
 `route-5`, `grt-13`, `grt-14`), the solver centre's wire (`centre-1`, `centre-2`), the
-timing ECO (`eco-3` to `eco-13`), antennas (`antenna-1`, `antenna-2`), the functional
-ECO (`eco-2`, `eco-4`), and the sign-off runs `signoff-1` to `signoff-5`.
+timing ECO (`eco-3` to `eco-14`), antennas (`antenna-1`, `antenna-2`), the functional
+ECO (`eco-2`, `eco-4`, `eco-15`), and the sign-off runs `signoff-1` to `signoff-6`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | -1.142 ns (293 endpoints); -4.043 ns on the 2:1 outline | `signoff-5`, `signoff-3` |
+| core clock at ss 1.60 V 100 C, 5 % OCV, 0.4 ns | 12.5 ns, setup met | -1.560 ns (1,167 endpoints) without the timing ECO; +0.051 ns on the ECO's extraction, not routed | `signoff-6`, `eco-14` |
 | APB clock, 0.6 ns | 20 ns, setup met | met placed | `grt-4` |
-| hold, 50 ps | met | met at every corner (+0.118 ns) | `signoff-5` |
-| clock skew, `clk` | 250 ps | 290 ps at ss, 222 ps at tt, 172 ps at ff on the views' extraction (tree of `clock-3`) | `signoff-5` clock report |
-| clock insertion, `clk` | 3.0 ns at ss | 3.459 ns at ss, 2.004 ns at tt, 1.374 ns at ff on the views' extraction | `signoff-5` clock report |
+| hold, 50 ps | met | met at every corner (+0.101 ns) | `signoff-6` |
+| clock skew, `clk` | 250 ps | 282 ps at ss, 178 ps at tt, 134 ps at ff on the views' extraction (tree of `clock-3`) | `signoff-6` clock report |
+| clock insertion, `clk` | 3.0 ns at ss | 3.411 ns at ss, 1.943 ns at tt, 1.320 ns at ff on the views' extraction | `signoff-6` clock report |
 | snapshot spacing | 18 cycles | 18 | bench `workload` |
 | gap solve time | 720 cycles or less | 713 | bench `workload` |
 | beam latency | exactly 22 cycles | 22 on every sample | bench `workload` |
-| utilization at the floorplan | 46 % | 25.3 %, because 45.6 % overflowed global route three times | `signoff-5`, `outline-3` |
+| utilization at the floorplan | 46 % | 25.3 %, because 45.6 % overflowed global route three times | `signoff-6`, `outline-3` |
 | die area | 5.5 mm2 at most | 7.65 mm2 (3697.48 x 2069.92 um); 5.46 mm2 at 45.6 % did not route | `signoff-5`, `outline-3` |
 | outline | about 2:1 | 1.8:1, core 3677.2 x 2048.2 um, since at 2:1 the channels round the weight pair overflowed | `signoff-5`, `grt-21` |
 | pin edges | west, east, south | 194 W, 53 E, 103 S | `grt-4` check |
 | scan chains | 7 on `clk` within 10 %, 1 on `pclk` | 7 x 1791, 1 x 86 | `grt-4` check |
-| signal layers | met1 to met4 | routed clean on met1 to met4, no wire over a macro below met4; 1,967 antenna nets without diodes | `signoff-5`, `make macro-cross` |
+| signal layers | met1 to met4 | routed on met1 to met4 with one met1 short, no wire over a macro below met4; 1,895 antenna nets without diodes | `signoff-6`, `make macro-cross` |
 | static IR drop | 3 % per rail | 0.060 % on vccd1, 0.047 % on vssd1, at 174.7 mW | `signoff-1` |
-| cells | 345,000 planned, 517,500 allowed | 169,773 synthesized with scan, 161,484 counted by the sign-off size check | `signoff-3` |
-| recurrence stage 1 at ss | 1.0 ns of setup slack | 0.670 ns on the final extraction, 32.6 % density within 100 um of the pivot unit (below 55 %) | `signoff-5`, `make stage1` |
+| cells | 345,000 planned, 517,500 allowed | 170,112 synthesized with scan, 161,848 counted by the sign-off size check | `signoff-6` |
+| recurrence stage 1 at ss | 1.0 ns of setup slack | 0.039 ns on the final extraction, 35.1 % density within 100 um of the pivot unit (below 55 %) | `signoff-6`, `make stage1` |
 
 Closed on the RTL of commit `c921c1b`: the function against the reference model on every
-bench run, the ECO revision's bench, the four-state run with its solve pass, the port
-traces of all 12 runs, and `first-solve`, `solve-abort` and `cut-read`. Closed on a layout
-in run `signoff-5` (trial `f51f038`, the RTL before the two G1 mends): coverage, mutants,
-gate simulation of the synthesized and final netlists, equivalence, the RTL match, the
+bench run, the ECO revision's bench, the four-state run with its solve pass and its
+`SOLVE_COUNT` check, the port traces of all 12 runs, and `first-solve`, `solve-abort`
+and `cut-read`. Closed on its layout in run `signoff-6`: coverage, mutants, gate
+simulation of the synthesized and final netlists, equivalence, the RTL match, the
 `clocks` check (port registers and clock-pin slew), crossings, the netlist structure,
 placement, macros, the power grid, power, static IR drop, parasitics, corners, the
-constraint checks, DRC, the routing check and LVS, `make macro-cross`, hold at every
-corner, the scan shift, the port traces of the final netlist (12 of 12), the pin order,
-the views' plain SDC (36 of 36) and the floorplan check. Closed earlier, in run
+constraint checks and exceptions, DRC, `make macro-cross`, hold at every corner, the scan
+shift, the port traces of the final netlist (12 of 12), the pin order, the views' plain
+SDC, the functional models without test-mode arcs (`make model-arcs`) and the floorplan
+check. Closed earlier, in run
 `signoff-1` unless another is named: line and branch coverage on commit `a47c7e4`,
 mutants (27 of 30 over all modules and 19 of 20 in control logic caught, the rest argued
 equivalent in `doc/verification.rst`), the constraints' early check on the CI placement,
 and the cell count against the corrected plan of 345,000.
 
 Open, each listed in `signoff/pending` by the item that misses (the project's own checks
-under keys without a colon): the layout and sign-off of the RTL of `c921c1b` in both
-revisions; the die area and the plan's 46 % starting utilization, which overflowed
+under keys without a colon): setup at ss in func mode (-1.560 ns in `signoff-6`), slew
+and load at ss, tt and ff; the one met1 short (LVS); antennas (1,895 nets); recurrence
+stage 1 (0.039 ns against 1.0 ns); the clock tree's skew and insertion at ss (282 ps and
+3.411 ns); the die area and the plan's 46 % starting utilization, which overflowed
 global route in all three attempts (`runs/outline-3.rst`), and the outline's 1.8:1
-against about 2:1 (`runs/grt-23.rst`); setup at ss in func mode (-1.142 ns), slew and
-load (937 and 152 pins at ss, two scan ports without a buffer); antennas (1,967 nets in
-`signoff-5`, 630 after the head's detailed route in `eco-11`); recurrence stage 1
-(0.670 ns against 1.0 ns); the clock tree's skew and insertion at ss (290 ps and
-3.459 ns); the functional ECO on the head base (`eco-4` ran on route-5, where its route
-on the base's wires left clock trunk nets open), its views and its sign-off; the
-committed models in `views/base`, which are still `signoff-5`'s, written with the flow's
-own constraints, until the new run's views replace them; release 1.0, which the release
-bars refuse on the open sign-off items (`runs/release-1.rst`, SIGNOFF FAIL). The review
-findings and their runs are in `doc/design_review.rst`, and the known weaknesses of the
-verification in `doc/verification.rst`.
+against about 2:1 (`runs/grt-23.rst`); the routed database after the timing ECO
+(`eco-14`); the functional ECO's layout on this base, its views and its sign-off
+(`eco-15` stopped; `eco-4` ran on route-5, where its route on the base's wires left
+clock trunk nets open); release 1.0, which the release bars refuse on the open sign-off
+items (`runs/release-1.rst`, SIGNOFF FAIL). The review findings and their runs are in
+`doc/design_review.rst`, and the known weaknesses of the verification in
+`doc/verification.rst`.
 
 ## Use
 
@@ -131,7 +131,7 @@ solve from random power-up state, solves cut and solved again, and reads cut by 
 and the fast global placement (`make ci-place`) with the floorplan and scan check on
 it, `signoff run --early` on the placed database, and the check's fault target
 (`make check-floorplan-fault`). `.ci/run` passed 9 of 9 from an empty build folder and
-home at commit `4f52a68` in 1,681 s (the flow's default of 6 threads, beside a global
+home at commit `c77ba53` in 1,699 s (the flow's default of 6 threads, beside a global
 route stage). `make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew, insertion, clock-pin
 slew and port-register arrival by corner and mode, `make grt` the global route with its repair, `make route` the detailed route, the timing
