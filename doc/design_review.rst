@@ -242,12 +242,16 @@ Design review
        routed estimate before the setup repair read -1.731 ns against -5.011 ns
        (``grt-26``). Its detailed route converged to no violations in 21 iterations, and
        its sign-off reads -1.142 ns at ss (293 endpoints) against -4.043 ns, on paths of
-       slow edges rather than detours (``signoff-5``).
+       slow edges rather than detours (``signoff-5``). The RTL of the G1 mends on the same
+       flow reads -1.560 ns (1,167 endpoints) without the timing ECO (``signoff-6``), and
+       the ECO's repair on its extraction reaches +0.051 ns in func mode, but its route
+       after the repair has not been finished (``eco-14``).
      - ``make centre-wire``, ``make path-wire`` and ``make macro-side``; runs
        ``centre-1``, ``centre-2``, ``grt-8``, ``route-3``, ``route-4`` (violations by
        iteration), ``grt-10``, ``grt-13``, ``grt-14``, ``route-5``, ``paths-1``,
        ``signoff-3``, ``paths-2``, ``grt-17``, ``grt-18``, ``eco-8``, ``eco-9`` and
-       ``grt-21`` to ``grt-27`` and ``signoff-5``; ``routing`` and ``slack`` checks
+       ``grt-21`` to ``grt-27``, ``signoff-5``, ``signoff-6`` and ``eco-14``; ``routing``
+       and ``slack`` checks
    * - D2
      - The outline is sized at 25.6 %, a die of 7.66 mm2 against the 5.5 mm2 that 46 %
        of the freeze's 1.19 mm2 of cells gives beside 2.752 mm2 of macros.
@@ -287,12 +291,12 @@ Design review
        has skew of 314, 181 and 125 ps and insertion of 3.573, 2.024 and 1.373 ns on the
        views' extraction, with the port registers within 0.101 ns (``signoff-3``), so skew
        and insertion at ss stay open. On the 1.8:1 outline they are 290 ps and 3.459 ns
-       (``signoff-5``). One leaf buffer below each gate and tap, in place of the tree
+       (``signoff-5``), and 282 ps and 3.411 ns on the RTL of the G1 mends (``signoff-6``). One leaf buffer below each gate and tap, in place of the tree
        builder's two levels, put the latest branch at 3.674 ns against 3.556 ns at the
        tree stage, since a gate then drives two or three leaf copies up to 250 um apart
        (``clock-5``), so it was not kept.
      - ``clocks`` check; clock report at every corner and mode; runs ``clock-1`` to
-       ``clock-5``, ``signoff-3`` and ``signoff-5``
+       ``clock-5``, ``signoff-3``, ``signoff-5`` and ``signoff-6``
    * - D4
      - Signal wires of two unfinished lane nets cross ``u_cov_bank0`` and ``u_cov_bank3``
        on met1 to met3 and give 147 DRC markers, 638 LVS faults and 7 shorts.
@@ -394,7 +398,8 @@ Design review
        power-up states, ``make solve-abort`` cuts a solve at offsets of each slot and
        ``make cut-read`` sweeps ``rst_n`` across a register read, each in CI and over
        every state and offset in ``make reset-sweep`` (``reset-1``); each fails on the
-       RTL before the mend and passes on it.
+       RTL before the mend and passes on it. The layout of the mended RTL passed the
+       sign-off's gate simulation, 24 of 24 items with the random seed (``signoff-6``).
      - ``gatesim`` of the sign-off command, seed 3 (listed in ``signoff/pending`` for
        ``seatbf_eco``; the base passed the same seed in ``signoff-2`` with other random
        values); on the base RTL before the fix, 9 runs fail at seed 2 in ``signoff-4``

@@ -15,8 +15,8 @@ Outline
 -------
 
 The die is a rectangle of 3697.48 x 2069.92 um (7.65 mm2), 1.8 times as wide as tall,
-with a core of 3677.2 x 2048.2 um and a margin of about 10 um on each side (run
-``signoff-5``). The core was sized from the wire demand of the first full synthesis at
+with a core of 3677.2 x 2048.2 um and a margin of about 10 um on each side (runs
+``signoff-5`` and ``signoff-6``). The core was sized from the wire demand of the first full synthesis at
 25 % utilization. It was 2:1 (3896 x 1966 um) until the channels round the weight pair
 overflowed global route on the G1 RTL (run ``grt-21``), and the same area at 1.8:1 routed
 without overflow. It misses the die-area goal of 5.5 mm2 and the statement of work's
@@ -443,7 +443,7 @@ The following are outside what the block's own runs cover:
   compared with flat timing.
 * The ECO revision's layout netlist has been proved against its base in functional and
   shift mode on route-5 (run ``eco-4``), which is not a signed-off base. That layout was
-  routed on the base's wires and has 56 open clock trunk nets, and its gate simulation
-  fails from random initial state (design review, G1). The base RTL now resets
-  ``rec_s5_valid`` for G1, but no layout of that RTL has been made yet. The ECO layout
-  routed from the guides has not been run.
+  routed on the base's wires and has 56 open clock trunk nets. The base RTL of the G1
+  mends has a layout (run ``signoff-6``), but the ECO layout on it, routed from the
+  guides, was stopped in its route (run ``eco-15``), so the ECO revision of that RTL has
+  no layout, views or sign-off yet.
