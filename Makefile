@@ -703,6 +703,12 @@ route-fix:
 	$(ODB_PYTHON) scripts/wire_compare.py --before $(RESULTS)/$(ROUTE_FIX_IN) --after $(RESULTS)/$(ROUTE_FIX_OUT) \
 	  --named $$(grep -o 'net:[^ ]*' $(REPORTS)/5_route_drc.rpt | sed 's/^net://; s/\\//g' | sort -u | grep -v '^vccd1$$\|^vssd1$$')
 
+# the same nets routed again in detail only, on the guides that the database keeps (flow/route_short.tcl)
+.PHONY: route-short
+route-short:
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) ROUTE_FIX_ODB=$(ROUTE_FIX_IN) ROUTE_FIX_DRC=$(REPORTS)/5_route_drc.rpt \
+	  ROUTE_FIX_OUT=$(ROUTE_FIX_OUT) RUN_SCRIPT=flow/route_short.tcl RUN_LOG_NAME_STEM=5_2_route_short run
+
 WIRE_BEFORE ?= $(RESULTS)/5_2_route_drt.odb
 WIRE_AFTER ?= $(RESULTS)/$(ROUTE_FIX_OUT)
 wire-compare:

@@ -9,26 +9,7 @@ source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 set block [ord::get_db_block]
 
 # signal nets named by the violations
-if {![file exists $::env(ROUTE_FIX_DRC)]} {
-  utl::error FLW 985 "no detailed route report $::env(ROUTE_FIX_DRC)"
-}
-set handle [open $::env(ROUTE_FIX_DRC)]
-set text [read $handle]
-close $handle
-set nets {}
-foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
-  set net [$block findNet [string map {\\ {}} $name]]
-  if {$net eq "NULL"} {
-    set net [$block findNet $name]
-  }
-  if {$net eq "NULL"} {
-    utl::error FLW 986 "the report names $name, which is not in the database"
-  }
-  if {![$net isSpecial]} {
-    lappend nets $net
-  }
-}
-set nets [lsort -unique $nets]
+set nets [drc_report_nets $::env(ROUTE_FIX_DRC)]
 utl::info FLW 987 "[drc_count $::env(ROUTE_FIX_DRC)] violations on [llength $nets] signal nets: [lmap net $nets {$net getName}]"
 
 # The GR overflow that the detailed route cannot take lies in the named nets' guides, as on net38032,

@@ -142,3 +142,28 @@ proc drc_count {report} {
   close $handle
   return $count
 }
+
+# the signal nets that a detailed route report's violations name, each once
+proc drc_report_nets {report} {
+  set block [ord::get_db_block]
+  if {![file exists $report]} {
+    utl::error FLW 985 "no detailed route report $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 986 "the report names $name, which is not in the database"
+    }
+    if {![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}

@@ -41,6 +41,16 @@ The short is between ``u_chol_solve/ent_re[10][18]`` and ``u_chol_solve/_21971_`
 at (1497.2, 793.3) um, in the solver's centre. The sign-off's LVS finds it (10 of 11
 items) and so does the routing check.
 
+After the sign-off, ``flow/route_short.tcl`` (committed with this paragraph, its report parsing since
+shared with ``route_fix.tcl`` unchanged; ``make route-short`` with
+14 threads) took the two nets' wire up and routed them in detail on the
+guides that the database keeps, with no global route and every other wire in place. Its
+first pass stopped on the same DRT-1231 at ``u_beam_apply/ready[42]``; with that flop's
+four nets cleared too (one of them the clock leaf ``clknet_3_3__leaf_u_beam_apply/gclk_17``)
+the route went from 1,094 violations after iteration 0 to 338 (324 met3 spacing, 13
+shorts) at iteration 4 and stayed there to iteration 11, when it was stopped at 20 min.
+No database was written, so the short stays.
+
 Results
 -------
 
