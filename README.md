@@ -131,15 +131,16 @@ solve from random power-up state, solves cut and solved again, and reads cut by 
 and the fast global placement (`make ci-place`) with the floorplan and scan check on
 it, `signoff run --early` on the placed database, and the check's fault target
 (`make check-floorplan-fault`). `.ci/run` passed 9 of 9 from an empty build folder and
-home at commit `c77ba53` in 1,699 s (the flow's default of 6 threads, beside a global
-route stage). `make place` runs the full timing-driven placement with its setup
+home at commit `2d4734b` in 1,362 s (the flow's default of 6 threads, alone on the machine).
+`make place` runs the full timing-driven placement with its setup
 repair, `make cts` the clock tree, `make clock-report` the skew, insertion, clock-pin
 slew and port-register arrival by corner and mode, `make grt` the global route with its repair, `make route` the detailed route, the timing
 ECO on extracted parasitics (on by default) and the antenna stage, `make final` the fill and the GDS, `make views` the
 hand-off views (checked by `make views-sdc-check`, `make model-arcs` and `make pin-check`), and `make signoff` all of it followed by the `signoff` command and the
 project's own checks. `make scan-shift` and `make port-trace-compare` run the project's
 other own checks, `make apb-fault` shows the testbench's APB protocol checks failing on
-a faulty master, and `make route-image` draws the signal wire of a routed DEF by tile.
+a faulty master, and `make route-image` draws the signal wire of a routed DEF by tile. `make route-fix` and `make route-short` route the nets that
+the detailed route's last violations name again, globally and in detail or in detail only.
 `make centre-wire CENTRE_ODB=...` gives the global-route wire in a window (by default the
 solver's centre) by net group, with the gcell usage there.
 `make stage1` gives recurrence stage 1's setup slack at ss and the density around the
