@@ -219,6 +219,16 @@ else
 	cp $(RESULTS)/5_2_eco_$(ECO_ROUNDS).odb $@
 endif
 
+# the ECO stage from the database that it saved when its route left nets without wire (flow/eco_open.tcl), for
+# a stage that stopped on that before route_open_nets gave such nets guides; the stamp of the stage is then
+# brought up to date by hand, as runs/signoff-7.rst records
+ECO_OPEN_ROUND ?= $(ECO_ROUNDS)
+.PHONY: eco-open
+eco-open:
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco_open.tcl RUN_LOG_NAME_STEM=5_2_eco_open \
+	  ECO_IN=5_2_eco_$(ECO_OPEN_ROUND)_unrouted.odb ECO_OUT=5_2_eco_$(ECO_OPEN_ROUND).odb run
+	cp $(RESULTS)/5_2_eco_$(ECO_ROUNDS).odb $(RESULTS)/5_2_eco.odb
+
 # antenna repair on the routed wire, then fill
 ANTENNA_SETTINGS = $(foreach v,ROUTE_CORES DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT,$(v)=$($(v)))
 $(STAMPS)/antenna: $(RESULTS)/5_2_eco.odb FORCE

@@ -604,25 +604,9 @@ if {$left > 0} {
   route_patch $::env(LOG_DIR)/${stem}_drt_block.log {*}$route_args
   utl::info FLW 966 "route of the block: [drc_count $::env(REPORTS_DIR)/${stem}_drc.rpt] violations"
 }
-# Nets that the route left without wire. eco-13's route ended with no violations and some nets unrouted,
-# and lost its 47 minutes on the error. The database is now saved first and the nets are named; they
-# lose what wire they have, get guides from an incremental global route and are routed on the others'
-# wires, and only nets still open after that are an error.
-if {![design_is_routed]} {
-  orfs_write_db $::env(RESULTS_DIR)/${stem}_unrouted.odb
-  set open {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend open $net
-  }
-  utl::warn FLW 991 "[llength $open] nets without wire after the route, the first: [lrange [lmap net $open {$net getName}] 0 19]"
-  if {[llength $open]} {
-    route_again $open
-    route_patch $::env(LOG_DIR)/${stem}_drt_open.log {*}$route_args
-    utl::info FLW 992 "open nets routed again: [drc_count $::env(REPORTS_DIR)/${stem}_drc.rpt] violations"
-  }
-}
+# Nets that the route left without wire (eco-13, signoff-7) get guides of their own and are routed on the
+# others' wires (route_open_nets in route_patch.tcl).
+route_open_nets $stem {*}$route_args
 if {![design_is_routed -verbose]} {
   utl::error FLW 952 "nets are left unrouted after the timing ECO"
 }

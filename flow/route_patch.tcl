@@ -95,6 +95,106 @@ proc route_again {nets} {
   }
 }
 
+# Guides for nets that the global router never saw, such as the nets of buffers that a repair on the routed
+# database added: an incremental global route gives them none (run signoff-7, where 370 such nets were left
+# without wire by the route of the block and again by route_again). Each net gets one guide per routing
+# layer over the box of its pins, widened by one gcell and set on the gcell lines, so the detailed router
+# routes it among the other nets' wires.
+proc guide_open_nets {nets} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set grid [$block getGCellGrid]
+  set xs [lsort -integer [$grid getGridX]]
+  set ys [lsort -integer [$grid getGridY]]
+  set die [$block getDieArea]
+  lappend xs [$die xMax]
+  lappend ys [$die yMax]
+  set layers {}
+  for {set level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]} \
+      {$level <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {incr level} {
+    lappend layers [$tech findRoutingLayer $level]
+  }
+  set count 0
+  foreach net $nets {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if {![llength $boxes]} continue
+    set x0 [lmin [lmap box $boxes {$box xMin}]]
+    set y0 [lmin [lmap box $boxes {$box yMin}]]
+    set x1 [lmax [lmap box $boxes {$box xMax}]]
+    set y1 [lmax [lmap box $boxes {$box yMax}]]
+    set x0 [grid_below $xs $x0]
+    set y0 [grid_below $ys $y0]
+    set x1 [grid_above $xs $x1]
+    set y1 [grid_above $ys $y1]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    incr count
+  }
+  utl::info FLW 993 "guides over the pins' box on [llength $layers] layers for $count nets"
+}
+
+proc lmin {values} {
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc lmax {values} {
+  return [tcl::mathfunc::max {*}$values]
+}
+
+# the gcell line one below the last line at or under the value, and one above the first line at or over it
+proc grid_below {lines value} {
+  set index 0
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {[lindex $lines $i] <= $value} {
+      set index $i
+    }
+  }
+  return [lindex $lines [expr {max(0, $index - 1)}]]
+}
+
+proc grid_above {lines value} {
+  set index [expr {[llength $lines] - 1}]
+  for {set i [expr {[llength $lines] - 1}]} {$i >= 0} {incr i -1} {
+    if {[lindex $lines $i] >= $value} {
+      set index $i
+    }
+  }
+  return [lindex $lines [expr {min([llength $lines] - 1, $index + 1)}]]
+}
+
+# Nets that a route left without wire get guides of their own and are routed on the others' wires; only nets
+# still open after that are an error. The database is saved first and the nets are named, so that a stage
+# can start again from there (make eco-open).
+proc route_open_nets {stem args} {
+  set block [ord::get_db_block]
+  if {[design_is_routed]} {
+    return
+  }
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_unrouted.odb
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend open $net
+  }
+  utl::warn FLW 991 "[llength $open] nets without wire after the route, the first: [lrange [lmap net $open {$net getName}] 0 19]"
+  if {[llength $open]} {
+    guide_open_nets $open
+    route_patch $::env(LOG_DIR)/${stem}_drt_open.log {*}$args
+    utl::info FLW 992 "open nets routed again: [drc_count $::env(REPORTS_DIR)/${stem}_drc.rpt] violations"
+  }
+}
+
 # repair_antennas with the trunk rule off; returns the number of diodes inserted
 proc repair_antennas_plain {args} {
   return [without_trunk_rule [list repair_antennas {*}$args]]
