@@ -601,6 +601,17 @@ if {$left > 0} {
     utl::info FLW 970 "trial: stopped before the detailed route"
     exit
   }
+  # the nets of the repair's new cells that the incremental global route left without guides get guides over
+  # their pins, or the route of the block leaves them without wire (370 nets in signoff-7)
+  set bare {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend bare $net
+  }
+  if {[llength $bare]} {
+    guide_open_nets $bare
+  }
   route_patch $::env(LOG_DIR)/${stem}_drt_block.log {*}$route_args
   utl::info FLW 966 "route of the block: [drc_count $::env(REPORTS_DIR)/${stem}_drc.rpt] violations"
 }

@@ -49,6 +49,11 @@ proc route_patch {log args} {
     }
     set nets [lsort -unique $nets]
     route_again $nets
+    # nets that had no guide to begin with (see route_open_nets) get guides over their pins
+    set bare [lmap net $nets {expr {[llength [$net getGuides]] ? [continue] : $net}}]
+    if {[llength $bare]} {
+      guide_open_nets $bare
+    }
     utl::warn FLW 963 "DRT-1231 on $name in round $round: [llength $nets] nets within $reach um lose their wires, and the router starts again"
   }
   utl::error FLW 964 "the router stopped on pins without access point three times"
@@ -97,7 +102,8 @@ proc route_again {nets} {
 
 # Guides for nets that the global router never saw, such as the nets of buffers that a repair on the routed
 # database added: an incremental global route gives them none (run signoff-7, where 370 such nets were left
-# without wire by the route of the block and again by route_again). Each net gets one guide per routing
+# without wire by the route of the block and again by route_again). The timing ECO gives them these guides
+# before its route of the block. Each net gets one guide per routing
 # layer over the box of its pins, widened by one gcell and set on the gcell lines, so the detailed router
 # routes it among the other nets' wires.
 proc guide_open_nets {nets} {
@@ -172,9 +178,11 @@ proc grid_above {lines value} {
   return [lindex $lines [expr {min([llength $lines] - 1, $index + 1)}]]
 }
 
-# Nets that a route left without wire get guides of their own and are routed on the others' wires; only nets
-# still open after that are an error. The database is saved first and the nets are named, so that a stage
-# can start again from there (make eco-open).
+# Nets that a route left without wire get guides of their own and the router runs again; only nets still open
+# after that are an error. The database is saved first and the nets are named, so that a stage can start
+# again from there (make eco-open). The router takes the whole block up again in that run: with the routed
+# nets' guides kept it began a route of the block (35,112 violations at 30 % of its first iteration), and with
+# them taken off it took their wires up and stalled at 4,039 violations (signoff-7).
 proc route_open_nets {stem args} {
   set block [ord::get_db_block]
   if {[design_is_routed]} {
