@@ -84,6 +84,7 @@ grt-28       c921c1b  global route -0.129      n/a          0.122      0        
 signoff-6    ddfdf89  sign-off     -1.560     -311.1       0.101      0        1        1.32
 eco-14       ddfdf89  timing ECO   0.051      0.0          0.126 (ff) n/a      n/a      n/a
 eco-15       c77ba53  ECO layout   n/a        n/a          n/a        n/a      n/a      n/a
+signoff-7    e1ecf53  timing ECO   0.051      0.0          0.126 (ff) n/a      n/a      n/a
 ============ ======== ============ ========== ============ ========== ======== ======== ============
 
 ``ci-place-1`` is the fast global placement that CI runs, without timing- or
@@ -263,3 +264,8 @@ short (``signoff-6.rst``). ``eco-14`` is the timing ECO's repair on the same rou
 route after the repair was stopped; its slack is the repair's own figure on the
 extraction in func mode (``eco-14.rst``). ``eco-15`` is the functional ECO on
 ``signoff-6``'s base, stopped in its route after the patch (``eco-15.rst``).
+``signoff-7`` is the timing ECO, antenna stage, fill, views and sign-off on
+``signoff-6``'s detailed route: its first attempt's route of the block ended with no
+violation and 370 nets without wire, which two resumes did not route, and its second
+attempt, from commit 060b9f0, gives those nets guides before that route; its slack is the
+repair's own figure on the extraction in func mode (``signoff-7.rst``).

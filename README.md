@@ -61,6 +61,16 @@ for the sign-off, so no routed database has the repair yet. The functional ECO o
 `signoff-6`'s base (`runs/eco-15.rst`) was stopped in its route after the patch for the
 same reason, so the ECO revision of this RTL has no layout, views or sign-off yet.
 
+Run `signoff-7` (`runs/signoff-7.rst`) is `make signoff` on `signoff-6`'s detailed route,
+with the timing ECO. Its first attempt, at commit `e1ecf53`, repaired func mode to
++0.051 ns on the extraction as `eco-14` did, and its route of the block ended with no
+violation after 2 h 34 min, but left the 370 nets of the repair's new cells without wire,
+since the incremental global route had given them no guide; the stage stopped there, and
+two resumes from its saved database (`make eco-open`) made the router take the whole
+block up again. The ECO stage now gives such nets guides over their pins before its route
+of the block (commit `060b9f0`), and the second attempt from that commit was routing the
+block when this README was written. No figure below comes from `signoff-7`.
+
 Each earlier round has its run record in `runs/`, listed with its cause and result in
 `runs/README.rst`: the outlines (`outline-3`, `grt-21` to `grt-27`), the clock trunk
 (`clock-1` to `clock-5`), the route's reserve and its clock nets (`route-2` to
@@ -111,7 +121,7 @@ stage 1 (0.039 ns against 1.0 ns); the clock tree's skew and insertion at ss (28
 3.411 ns); the die area and the plan's 46 % starting utilization, which overflowed
 global route in all three attempts (`runs/outline-3.rst`), and the outline's 1.8:1
 against about 2:1 (`runs/grt-23.rst`); the routed database after the timing ECO
-(`eco-14`); the functional ECO's layout on this base, its views and its sign-off
+(`eco-14`, and `signoff-7` not finished); the functional ECO's layout on this base, its views and its sign-off
 (`eco-15` stopped; `eco-4` ran on route-5, where its route on the base's wires left
 clock trunk nets open); release 1.0, which the release bars refuse on the open sign-off
 items (`runs/release-1.rst`, SIGNOFF FAIL). The review findings and their runs are in
@@ -140,7 +150,10 @@ hand-off views (checked by `make views-sdc-check`, `make model-arcs` and `make p
 project's own checks. `make scan-shift` and `make port-trace-compare` run the project's
 other own checks, `make apb-fault` shows the testbench's APB protocol checks failing on
 a faulty master, and `make route-image` draws the signal wire of a routed DEF by tile. `make route-fix` and `make route-short` route the nets that
-the detailed route's last violations name again, globally and in detail or in detail only.
+the detailed route's last violations name again, globally and in detail or in detail only
+(both ran on `signoff-6`'s route at commit `2d4734b`, and neither removed its short). `make eco-open`
+starts the timing ECO stage again from the database that it saves when its route leaves
+nets without wire.
 `make centre-wire CENTRE_ODB=...` gives the global-route wire in a window (by default the
 solver's centre) by net group, with the gcell usage there.
 `make stage1` gives recurrence stage 1's setup slack at ss and the density around the
