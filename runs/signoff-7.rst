@@ -71,7 +71,15 @@ the step after the route as a fallback. ``make signoff`` started again from the 
 stage's extraction at 06:00. The repair gave the same figures in 10 min, the stage gave
 370 nets their guides (FLW-0993), and the route of the block began at 06:11.
 
-At the commit that adds this record the route was still running; the figures of the
-route, the antenna stage, the final database, the views and the sign-off are added when
-they exist. The committed views in ``views/base`` and every figure in the README remain
+The route converged more slowly than the first attempt's. Violations after each iteration,
+to 08:58, 2 h 47 min into the route:
+
+    141,366  86,223  79,590  27,002  11,093  7,308  5,594  4,610  3,817  2,961  1,602
+    1,222  991  673  652
+
+(the first attempt had 175 after iteration 14). Iteration 15 was at 70 % with 622 when this
+record was last written. The route, the antenna stage, the final database, the views and
+the sign-off of this attempt have no figures yet; the session's end stops the run, and
+``make signoff`` at commit 060b9f0 in the same build folder starts it again from the ECO
+stage, since the stage writes no database before its route ends. The committed views in ``views/base`` and every figure in the README remain
 those of ``signoff-6``.

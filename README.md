@@ -68,8 +68,8 @@ violation after 2 h 34 min, but left the 370 nets of the repair's new cells with
 since the incremental global route had given them no guide; the stage stopped there, and
 two resumes from its saved database (`make eco-open`) made the router take the whole
 block up again. The ECO stage now gives such nets guides over their pins before its route
-of the block (commit `060b9f0`), and the second attempt from that commit was routing the
-block when this README was written. No figure below comes from `signoff-7`.
+of the block (commit `060b9f0`), and the second attempt from that commit was in iteration 15
+of its route of the block, at 622 violations, when this README was last written. No figure below comes from `signoff-7`.
 
 Each earlier round has its run record in `runs/`, listed with its cause and result in
 `runs/README.rst`: the outlines (`outline-3`, `grt-21` to `grt-27`), the clock trunk
